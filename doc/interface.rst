@@ -1,0 +1,655 @@
+================================
+Oxlip-PF interface specification
+================================
+
+This is what the block shows at its pins and registers: the top ``oxlip_pf``, the partition
+``pf_slice`` that it instantiates eight times, the register ring and every register. The design
+behind it is in the Oxlip-PF specification.
+
+All flops sample on the rising edge of their clock. A transfer on a valid and ready pair happens at
+an edge where both are 1. A pulse is high for exactly one cycle per event. Addresses are 40-bit line
+addresses (byte address / 64). Vectors are flat, with lane, channel or chain n in bits
+``[w*n+w-1 : w*n]`` for a field of w bits.
+
+Top ports
+=========
+
+Clock ``core`` is ``core_clk`` (1.0 ns), ``ring`` is ``ring_clk`` (5.0 ns). In scan shift both run
+at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 8 8 22 32
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - reset behaviour
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - core clock, middle of the south edge
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     -
+     - ring clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - west
+     -
+     - core reset, active low, asserted and released at any time, synchronized inside
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - west
+     -
+     - ring reset, as ``core_rst_n``
+   * - ``dmd_valid``
+     - in
+     - 4
+     - core
+     - south
+     - ignored while ``dmd_ready`` is 0
+     - lane l offers a demand
+   * - ``dmd_ready``
+     - out
+     - 4
+     - core
+     - south
+     - 0 in core reset
+     - lane l can take a demand, from a register
+   * - ``dmd_addr``
+     - in
+     - 160
+     - core
+     - south
+     -
+     - lane l line address in ``[40l+39:40l]``
+   * - ``pf_valid``
+     - out
+     - 8
+     - core
+     - south
+     - 0 in core reset, and until ``CHAN_CFG[c]`` limit is written
+     - channel c prefetch request, one pulse per request, from a register
+   * - ``pf_addr``
+     - out
+     - 320
+     - core
+     - south
+     - not reset, meaningful only with ``pf_valid[c]``
+     - channel c line address in ``[40c+39:40c]``
+   * - ``pf_credit``
+     - in
+     - 8
+     - core
+     - south
+     - ignored in core reset
+     - channel c returns one prefetch slot, one pulse per slot
+   * - ``pf_occ``
+     - in
+     - 32
+     - core
+     - south
+     - ignored in core reset
+     - channel c controller occupancy 0 to 15 in ``[4c+3:4c]``, a level sampled every cycle
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_error``
+     - in
+     - 1 each
+     - ring
+     - west
+     - ignored in ring reset
+     - incoming flit
+   * - ``ring_in_addr``
+     - in
+     - 9
+     - ring
+     - west
+     - ignored in ring reset
+     - node in ``[8:5]``, register index in ``[4:0]``
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - west
+     - ignored in ring reset
+     - write data, or read data once acknowledged
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``, ``ring_out_error``
+     - out
+     - 1 each
+     - ring
+     - west
+     - 0 in ring reset
+     - outgoing flit, from registers
+   * - ``ring_out_addr``
+     - out
+     - 9
+     - ring
+     - west
+     - 0 in ring reset
+     - as ``ring_in_addr``
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - west
+     - 0 in ring reset
+     - as ``ring_in_data``
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - west
+     -
+     - 0 in functional mode, 1 in shift, test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 27
+     - per chain
+     - west
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 27
+     - per chain
+     - west
+     - last flop of the chain
+     - chain outputs, tied to 0 in the RTL
+
+Chains 3i and 3i+1 hold the core flops of slice i and chain 3i+2 its ring flops. Chains 24 and 25
+hold the top's core flops and chain 26 its ring flops. A chain is clocked by the clock of its flops.
+
+Pin order
+---------
+
+The south edge holds 537 pins, numbered 1 to 537 from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - pins
+     - group
+     - order inside the group, west to east
+   * - 1 to 184
+     - channels 0 to 3
+     - per channel c, 46 pins from 1 + 46c: ``pf_valid[c]``, ``pf_addr`` bits 40c+39 down to 40c,
+       ``pf_credit[c]``, ``pf_occ`` bits 4c+3 down to 4c
+   * - 185 to 268
+     - lanes 0 and 1
+     - per lane l, 42 pins from 185 + 42l: ``dmd_valid[l]``, ``dmd_ready[l]``, ``dmd_addr`` bits 40l+39
+       down to 40l
+   * - 269
+     - clock
+     - ``core_clk``
+   * - 270 to 353
+     - lanes 2 and 3
+     - per lane l, 42 pins from 270 + 42(l-2), as lanes 0 and 1
+   * - 354 to 537
+     - channels 4 to 7
+     - per channel c, 46 pins from 354 + 46(c-4), as channels 0 to 3
+
+The west edge holds 148 pins, numbered 1 to 148 from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - pins
+     - order
+   * - 1 to 3
+     - ``core_rst_n``, ``ring_rst_n``, ``ring_clk``
+   * - 4 to 48
+     - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_error``, ``ring_in_addr`` bits 8
+       down to 0, ``ring_in_data`` bits 31 down to 0
+   * - 49 to 93
+     - ``ring_out_*`` in the same order
+   * - 94
+     - ``scan_en``
+   * - 95 to 148
+     - ``scan_in[n]``, ``scan_out[n]`` for n = 0 to 26
+
+Slice ports
+===========
+
+All slice ports are on the south edge of the slice. Every input except the clocks, ``scan_en`` and
+the constant ``slice_id`` is registered at the pin (S0), and every output comes straight from a
+register. The slice has 360 signal pins and two
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 7 8 24 38
+
+   * - port
+     - dir
+     - width
+     - clock
+     - reset behaviour
+     - meaning
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - 1 each
+     -
+     -
+     - clocks
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     -
+     - synchronous core reset from a top register, registered again at the pin
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring
+     -
+     - synchronous ring reset, as ``core_rst_n``
+   * - ``slice_id``
+     - in
+     - 3
+     - constant
+     -
+     - node number, tied by the top to i for ``u_slice<i>``
+   * - ``dmd_valid``
+     - in
+     - 4
+     - core
+     - ignored in core reset
+     - lane l carries a demand for this slice in this cycle
+   * - ``dmd_addr``
+     - in
+     - 160
+     - core
+     -
+     - lane addresses, broadcast to every slice
+   * - ``dmd_first``
+     - in
+     - 2
+     - core
+     -
+     - first lane of this cycle's grant order
+   * - ``dmd_credit``
+     - out
+     - 2
+     - core
+     - 0 in core reset and during the tag clear
+     - bit b returns one demand credit of bank b
+   * - ``cand_valid``
+     - out
+     - 2
+     - core
+     - 0 in core reset
+     - candidate on lane j
+   * - ``cand_addr``
+     - out
+     - 80
+     - core
+     - not reset, meaningful only with ``cand_valid[j]``
+     - lane j candidate line address in ``[40j+39:40j]``
+   * - ``cand_chan``
+     - out
+     - 6
+     - core
+     - as ``cand_addr``
+     - lane j channel ``chan_of`` in ``[3j+2:3j]``
+   * - ``cand_credit``
+     - in
+     - 2
+     - core
+     - ignored in core reset
+     - bit j: the top freed one staging entry of lane j
+   * - ``ring_in_*``
+     - in
+     - 45
+     - ring
+     - ignored in ring reset
+     - flit from the previous node, fields as at the top
+   * - ``ring_out_*``
+     - out
+     - 45
+     - ring
+     - 0 in ring reset
+     - flit to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     -
+     - test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3 each
+     - per chain
+     -
+     - chains 0 and 1 core, 2 ring
+
+A flit passes through a slice in three ring cycles: pin register, node register, output register.
+
+Demand lanes
+============
+
+A demand on lane l is transferred at an edge where ``dmd_valid[l]`` and ``dmd_ready[l]`` are both 1.
+``dmd_ready[l]`` comes from a register. It is 0 during core reset, and it is 0 in a cycle when the
+lane's two-entry skid has no room for another demand. A lane's demands are processed in the order in
+which they were transferred. ``dmd_addr`` of a lane is read only in a cycle where it is transferred.
+
+``dmd_ready`` rises about three core cycles after ``core_rst_n`` is released. Demands accepted
+before the slices have cleared their tags wait in the skids, and the first grant follows the
+release by about 136 core cycles (our count from the design, measured by the bench run
+``core_reset``).
+
+Prefetch ports
+==============
+
+A channel port has no ready. It asserts ``pf_valid[c]`` for one cycle per request, and the
+controller must take every request. Each port keeps an outstanding count, read in ``CHAN_STAT[c]``.
+Let ``issue(m)`` be 1 when the port decides in cycle m to send a request, which makes ``pf_valid[c]``
+high in cycle m+1, and let ``credit(m)`` be ``pf_credit[c]`` of cycle m-1 (the pins are registered).
+Then, with every value taken at the start of cycle m:
+
+* ``outstanding(m+1) = outstanding(m) + issue(m) - (credit(m) and outstanding(m) != 0)``
+* ``issue(m)`` needs a candidate in the port's buffer or channel queue,
+  ``outstanding(m) < limit(m)`` and an open throttle.
+* The throttle reads ``occ(m)``, which is ``pf_occ[4c+3:4c]`` of cycle m-1. It is open when
+  ``occ < low``, open only if ``issue(m-1) = 0`` when ``low <= occ <= high``, and closed when
+  ``occ > high``. The tests apply in this order, so with ``low > high`` the middle band is empty.
+* A credit with ``outstanding(m) = 0`` is dropped and sets ``CHAN_STAT[c]`` bit 8, even when
+  ``issue(m)`` is 1.
+
+``limit`` resets to 0, so a port stays closed after every core reset until software writes
+``CHAN_CFG[c]``. Credit pulses during core reset are ignored.
+
+The candidate's channel is ``chan_of(line) = line[4:2] ^ line[7:5] ^ line[10:8]``. The controller
+cluster must map lines to channels by the same hash, or prefetches reach the wrong channel.
+
+Credits inside the block
+========================
+
+The slice ports carry two credited links. Both counters ignore pulses during core reset, and the
+reset restores their values.
+
+* Demand credits. The top keeps a pool of 0 to ``BANK_CREDITS`` per slice and bank, 0 after core
+  reset. It grants a demand only from a pool with a credit left (n grants to one pool in one cycle
+  need n credits), decrements on the grant and increments on each ``dmd_credit`` pulse. The slice
+  pulses ``dmd_credit[b]`` when a lookup of bank b starts in L0, from the queue or by bypass. After
+  core reset the slice first clears its tags (128 cycles) and then pulses each ``dmd_credit`` bit
+  ``BANK_CREDITS`` times, once per cycle. The top never sends a demand to a bank whose pool is 0, so
+  the slice's bank queue of ``BANK_CREDITS`` entries cannot overflow.
+* Candidate credits. The slice keeps a counter per lane that resets to ``STAGE_DEPTH`` (3) and sends
+  on lane j only with a credit. The top pulses ``cand_credit[j]`` when it pops that lane's staging
+  head, taken into a channel queue or dropped. A send and a returned credit in one cycle leave the
+  counter unchanged.
+
+``QUEUE_DEPTH`` is 16 now (``BANK_CREDITS`` 8) and is set to an even value from 8 to 32 after the
+first synthesis. ``ID[15:8]`` reads it.
+
+Register ring
+=============
+
+Flit
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - field
+     - width
+     - meaning
+   * - valid
+     - 1
+     - a flit is present
+   * - write
+     - 1
+     - 1 write, 0 read
+   * - ack
+     - 1
+     - 0 on the way to its node, 1 once answered
+   * - error
+     - 1
+     - set with ack when the access was refused or not performed
+   * - addr
+     - 9
+     - node in ``[8:5]``, register index in ``[4:0]``
+   * - data
+     - 32
+     - write data, or read data in the answer of a read
+
+Nodes 0 to 7 are the slices whose ``slice_id`` equals the number, node 8 is the top's registers, and
+nodes 9 to 15 are outside this block. The flit travels from the ring pins through ``ring_head``
+(node 8), then slices 0 to 7, and back out through ``ring_head``. A flit that is not for a node, or
+already has ack = 1, leaves that node one ring cycle later unchanged. A flit passes from
+``ring_in`` to ``ring_out`` in 27 ring cycles (one pin register, node 8, three cycles per slice, one
+output register). An access adds the handshake at its node, about three ring cycles by our count.
+
+Master rule
+-----------
+
+The chip's ring master sends at most one access at a time and sends the next only after the
+previous one has come back on its own ring input. A flit for nodes 9 to 15 comes back with ack = 0.
+A node that receives a second access for itself while it holds one answers the second at once with
+ack = 1 and error = 1. Nothing else about a master that breaks the rule is specified.
+
+Access at a node
+----------------
+
+A flit with ack = 0 whose node field matches is taken by the node, which sends valid = 0 downstream
+while it holds it.
+
+1. The ring side raises a request to the core domain through a two-flop synchronizer and holds write,
+   index and data stable while the request is high.
+2. The core domain performs the access once, at the core edge that follows a rising edge of its
+   synchronized request. A write updates the register at that edge. A read captures the register's
+   value at that edge. Then it raises its acknowledge.
+3. When the ring side sees the synchronized acknowledge, it forwards the flit with ack = 1, error as
+   the core domain reported, and for a read the read data (a write keeps its data). It drops the
+   request and starts no new one until the acknowledge has fallen again.
+
+An index with no register is answered with ack = 1 and error = 1 and writes nothing. Every error
+answer carries the incoming data unchanged.
+
+Registers
+=========
+
+All registers are 32 bits wide and live in the core domain. Bits not listed read 0 and ignore
+writes. A write to a read-only register is answered without error and changes nothing, except
+bit 8 of ``CHAN_STAT``. Counters are 32 bits, count every event (several in one cycle add up) and
+wrap. Every register takes its reset value on core reset and keeps its value through a ring reset.
+
+Slice registers (node = ``slice_id``)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - index
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - ``CTRL``
+     - rw
+     - 0x0000_0001
+     - [0] ``cand_en``: 1 generates candidates, 0 makes every lookup only mark its demand line
+       accessed (no stride qualifies). [7] ``spare``: read and write, no function. It is stored and
+       read back so that it stays in the netlist for a later change.
+   * - 1
+     - ``STATUS``
+     - ro
+     - 0x0000_0000
+     - [0] tags cleared since the last core reset. [12:8] demand entries waiting in the bank 0
+       queue. [20:16] the same for bank 1. [29:24] candidate queue entries.
+   * - 2
+     - ``LOOKUPS``
+     - ro
+     - 0
+     - lookups started in L0
+   * - 3
+     - ``HITS``
+     - ro
+     - 0
+     - lookups that found a valid way with their tag
+   * - 4
+     - ``CANDIDATES``
+     - ro
+     - 0
+     - candidates pushed into the candidate queue
+   * - 5
+     - ``DROPPED``
+     - ro
+     - 0
+     - qualifying strides among the nearest two of a lookup that found no room in the candidate
+       queue
+   * - 6
+     - ``ID``
+     - ro
+     - 0x0000_10nn
+     - [2:0] ``slice_id``. [15:8] ``QUEUE_DEPTH`` (0x10 now).
+   * - 7 to 31
+     -
+     -
+     -
+     - answered with error
+
+``STATUS`` counts only entries written into a bank queue and not yet started. A demand in the port
+register or on the bypass is not counted. ``STATUS[0]`` becomes 1 at the edge that writes the last
+tag row.
+
+Top registers (node 8)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 14 46
+
+   * - index
+     - name
+     - access
+     - reset
+     - fields
+   * - 0 to 7
+     - ``CHAN_CFG[c]``
+     - rw
+     - 0x0000_C800
+     - [5:0] ``limit``, outstanding prefetches allowed, 0 closes the port. [11:8] ``low`` mark,
+       reset 8. [15:12] ``high`` mark, reset 12.
+   * - 8 to 15
+     - ``CHAN_STAT[c]``
+     - ro, bit 8 write 1 to clear
+     - 0
+     - [5:0] outstanding count. [8] sticky error: a credit came back with nothing outstanding.
+   * - 16 to 23
+     - ``CHAN_DROP[c]``
+     - ro
+     - 0
+     - candidates dropped because channel c's queue was full
+   * - 24 to 31
+     -
+     -
+     -
+     - answered with error
+
+Where requests meet
+===================
+
+Each row gives the outcome where two requests meet on one address or resource, or says that their
+order is free. "Free" means that the bench must accept every order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - two lanes with demands for one zone in one cycle
+     - Both are granted if their pool has two credits, and the slice enqueues them in grant order
+       from ``dmd_first``. The per-zone order is the grant order. Demands of one zone granted in
+       different cycles run in grant order.
+   * - two lanes to one bank pool with one credit left
+     - The earlier lane in this cycle's order (starting at the head lane) is granted. The other
+       keeps its demand and is granted later. No demand is dropped.
+   * - four lanes to one bank, credits coming back one every two cycles
+     - The head lane stays first until its demand is granted, then the head moves to the next lane
+       with a demand waiting. Every waiting lane becomes head after at most three other head grants.
+   * - a demand and a candidate for one line
+     - The demand's lookup marks the line accessed in its row write, also when the line was
+       prefetched. A candidate for that line already queued anywhere in the block is still issued.
+       A prefetched line no longer qualifies until its zone is evicted and learned again, so the same
+       line can be prefetched twice only across an eviction. The block does not filter duplicates.
+   * - a lookup of a zone whose previous lookup in the same bank is still in flight
+     - The slot rule lets the previous lookup be exactly two cycles ahead. When it wrote the same
+       ``{set, way}`` and this lookup hits, its new row replaces the read data (merge). The result
+       is that of the two lookups run one after the other.
+   * - a lookup whose zone the previous lookup of the bank has just evicted
+     - The tag write lands before the later tag read, so the later lookup misses and installs its
+       zone again, with an all-untouched row.
+   * - both banks of a slice can start a lookup
+     - The bank that started two cycles earlier goes first. If neither did, the order is free.
+       Banks hold different zones, so no result depends on it.
+   * - candidate queue full, or with one free entry
+     - L4 chooses only as many of the nearest two as the queue had free entries at the start of the
+       cycle. The others among the nearest two are counted in ``DROPPED`` and their lines stay
+       untouched. Lookups do not stall.
+   * - candidate queue with two entries and one lane credit
+     - The oldest entry goes out on the lane that has the credit.
+   * - three or more staging heads for one channel
+     - The channel takes two per cycle in round-robin order among the staging lanes. Which lanes
+       go first is free.
+   * - channel queue with one free entry and two heads for it
+     - One head is taken in round-robin order and the other waits. Neither is dropped.
+   * - channel queue full at the start of a cycle
+     - Every staging head for that channel is popped in that cycle and counted in ``CHAN_DROP[c]``
+       (the counter adds the number dropped), even if the port takes an entry in the same cycle.
+       Each pop returns a candidate credit. The slice has already marked these lines prefetched, so
+       they are not requested again.
+   * - ``pf_credit`` in the cycle of an issue
+     - ``outstanding(m+1) = outstanding(m) + issue(m) - (credit(m) and outstanding(m) != 0)``. With
+       ``outstanding(m) = 0`` the credit is dropped, the error bit sets, and the count becomes 1.
+   * - a spurious ``pf_credit``
+     - Dropped. ``CHAN_STAT[c]`` bit 8 sets and the count stays 0.
+   * - ``limit`` lowered below the outstanding count
+     - Issue pauses until ``outstanding < limit``. Nothing is cancelled, and a request already in
+       the port register still goes out.
+   * - ``CHAN_CFG`` written while the port issues
+     - Decisions from the cycle after the write's core edge use the new limit and marks.
+   * - ``CTRL.cand_en`` written while lookups run
+     - Lookups that start after the write's core edge use the new value. The up to five lookups
+       then in L0 to L4 may use either.
+   * - a ring access during traffic
+     - A write takes effect at its core edge. A read returns the value at its core edge, a snapshot
+       of counters and ``STATUS`` that keep running. Two registers read one after the other are not
+       a consistent pair.
+   * - a ``CHAN_STAT`` write 1 to clear in the cycle the error sets
+     - The set wins and bit 8 stays 1.
+   * - a ring access while the core domain is in reset
+     - Answered at once with ack = 1 and error = 1, data unchanged, nothing performed.
+   * - a core reset while an access is open
+     - The access completes with ack = 1 and error = 1. The core domain does not perform it after
+       the reset, so an access is performed at most once.
+   * - a ring access within about four ring cycles of a core reset release
+     - Either answer is correct: an error (the node still sees the reset) or the access performed.
+       Later accesses are performed.
+   * - a ring access during a ring reset
+     - The flit is lost and ``ring_out_valid`` stays 0. An access whose flit was in the block when the
+       ring reset began may have been performed. The master repeats it after the reset.
+   * - a ring flit right after a ring reset release
+     - The ring pins take flits from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises. A flit
+       offered earlier may be lost.
+   * - a flit for nodes 9 to 15, or with ack = 1
+     - Passed on unchanged.
