@@ -182,7 +182,8 @@ Cycles s+2 and s+4 are free.
 
 A demand that arrives in S0 for a bank whose queue is empty may start in L0 in the next cycle
 without being written into the queue. It then counts as that bank's oldest entry, so the rules above
-apply unchanged, and it is written into the queue only if its bank does not start.
+apply unchanged, and it is written into the queue only if its bank does not start. Of several
+demands for one bank in one cycle, only the first in grant order can bypass.
 
 Hit, victim and ages
 --------------------
@@ -196,8 +197,8 @@ In-flight merge
 ---------------
 
 With the slot rule, the only map write that a read can miss is that of the previous lookup of the
-same bank when that lookup started two cycles earlier: its write lands at the end of s+4, one edge
-after the later lookup sampled its read at the end of s+3. L3 therefore compares ``{set, way}`` with
+same bank when that lookup started two cycles earlier. A lookup at s writes its map at the end of
+s+4, one edge after a lookup at s+2 sampled its map read at the end of s+3. L3 therefore compares ``{set, way}`` with
 the in-flight row of its bank, and on a match, if this lookup hits, the in-flight row replaces the
 read data. A miss takes an all-untouched row and no merge. The compare and the 128-bit select stay
 in one cycle, because the in-flight row is only known at the end of the cycle before.
@@ -305,8 +306,10 @@ the ``slice_id`` strap that the top ties to i for ``u_slice<i>``.
 Credits
 =======
 
-Every link that can back up carries credits or a count against a limit. A credit pulse that
-arrives while the receiver's logic is in reset is ignored, and the reset restores the counter.
+Every link that can back up carries credits or a count against a limit, except the staging heads
+into the channel queues, which are dropped instead of waiting. A credit pulse that arrives while the
+receiver's logic is in reset is ignored, and the reset restores the counter. The loop lengths are
+our count from grant or send to the first decision that can use the returned credit.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +322,13 @@ arrives while the receiver's logic is in reset is ignored, and the reset restore
    * - demand, top to slice
      - pool per slice and bank, 0 after core reset, filled to ``BANK_CREDITS`` by the slice
      - a lookup of that bank starts in L0 (from the queue or by bypass)
-     - the loop from grant to reuse is 4 cycles, so 8 credits carry 2 demands per cycle per bank
-       against a bank rate of one per two cycles, and the bank queue (depth ``BANK_CREDITS``)
-       never overflows
+     - a 5-cycle loop, so 8 credits carry 1.6 demands per cycle per bank against a bank rate of
+       one per two cycles, and the bank queue (depth ``BANK_CREDITS``) never overflows
    * - candidate, slice to top
      - per slice lane, ``STAGE_DEPTH`` (3) after core reset
      - the top pops that lane's staging head (taken or dropped)
-     - the loop is 4 cycles, so 3 credits carry 0.75 candidates per cycle per lane against an
-       average lane rate of 0.5
+     - a 5-cycle loop, so 3 credits carry 0.6 candidates per cycle per lane against an average
+       lane rate of 0.5 (eight ports over 16 lanes)
    * - channel queue to chan_port
      - two-entry buffer, 2 after core reset
      - the port issues
@@ -369,12 +371,12 @@ A core reset alone resets every core-domain flop of both levels:
 * ``CHAN_CFG`` returns to its reset value with ``limit = 0``, so the ports are closed, and the
   outstanding counts go to 0,
 * counters, ``CTRL`` and ``STATUS`` return to their reset values,
-* the ring side keeps running. A node answers every access with ``ack = 1, error = 1`` while it
-  sees its core domain in reset, and an access already handed over completes with the error.
+* the ring side keeps running, and a node answers every access with ``ack = 1, error = 1`` while
+  it sees its core domain in reset, and completes an access already handed over with the error.
 
-By our count, the first demand is granted about 136 core cycles after the release of
-``core_rst_n``: four cycles to the slices' logic, 128 for the tag clear and a few for the first
-credit to reach the pool. ``dmd_ready`` rises about three cycles after the release, so demands
+By our count the first demand is granted about 136 core cycles after the release of
+``core_rst_n``. Four cycles pass before the slices' logic leaves reset, 128 go to the tag clear, and
+a few more bring the first credit to the pool. ``dmd_ready`` rises about three cycles after the release, so demands
 offered earlier wait in the skids.
 
 A ring reset alone clears the ring-side state of every node, the ring pin registers and any flit in
@@ -401,7 +403,7 @@ stages stay out of every chain, so no chain starts or ends on a flop that may be
 ``scan_en`` drives the test enable of every clock gate, which holds the gates open during shift.
 Chains are stitched by location after the first global placement. In the RTL ``scan_out`` is tied
 to 0 and ``scan_in`` is unread. The chain lengths come from the first synthesis, and the scan shift
-simulation through every chain has not run yet.
+simulation shifts a pattern through every chain.
 
 Clock gates (``pf_clock_gate``, an ``ICGx1_ASAP7_75t_R`` inside) cover the queues, the L2 to L4
 registers, the candidate output registers and the staging and channel queues.
@@ -500,8 +502,8 @@ each level's IR check.
 Sizes and margins
 =================
 
-Figures in this section are planned or derived by hand. No synthesis, placement or sign-off run has
-been made yet. The first synthesis replaces the planned cell counts and the queue depth, placement
+Figures in this section are planned or derived by hand, and none of them comes from a synthesis,
+placement or sign-off run. The first synthesis replaces the planned cell counts and the queue depth, placement
 and routing replace the slack and congestion estimates, and each replaced figure then names its run.
 
 Cells and queue depth
@@ -513,22 +515,22 @@ Cells and queue depth
 
    * - item
      - planned
-     - replaced by
+     - replaced after
    * - slice cells
      - 22,000
-     - first synthesis (not run yet)
+     - first synthesis
    * - top cells
      - 14,000
-     - first synthesis (not run yet)
+     - first synthesis
    * - total cells as placed
      - about 190,000
-     - first placement (not run yet)
+     - first placement
    * - ``QUEUE_DEPTH`` (demand and candidate entries per slice)
      - 16
      - set in 8 to 32, even, after the first synthesis
    * - top storage on the candidate path
      - 4,312 flops
-     - first synthesis (not run yet)
+     - first synthesis
 
 The top's candidate path holds 16 staging FIFOs of 3 x 43 bits (2,064 flops), eight channel queues
 of 4 x 40 bits (1,280), eight port buffers of 2 x 40 bits (640) and eight port registers of 41 bits
@@ -575,9 +577,9 @@ a 6 um margin, and two slices and a channel tall (236 um) plus the 45 um strip a
 Strip wiring
 ------------
 
-By hand count the busiest cut of the strip carries about 984 east-west wires. At 30 um the strip
-had about 821 horizontal tracks after derating, and at 45 um it has about 1,230, so the cut is about
-80% full. The top's global route (not run yet) gives the measured overflow and congestion map.
+By hand count the busiest cut of the strip carries about 984 east-west wires. A 30 um strip would
+offer about 821 horizontal tracks after derating, and the 45 um strip offers about 1,230, so the cut
+is about 80% full. The top's global route gives the measured overflow and congestion map.
 
 Pins
 ----
@@ -657,7 +659,7 @@ nets carry 5% on-chip variation, early and late. The SRAM views are typical only
 delay and check carries a further 10% (clock to output 218 ps becomes 240 ps, setup 50 ps becomes
 55 ps) at every corner, and every figure resting on them is an estimate.
 
-Two paths bind. Our estimates, by hand at SS with uncertainty and variation:
+Two paths bind. The tables give our estimates by hand at SS, with uncertainty and variation.
 
 .. list-table::
    :header-rows: 1
@@ -734,9 +736,9 @@ Two paths bind. Our estimates, by hand at SS with uncertainty and variation:
 
 L3 and L4 together would take well over one period, so the register between them stays. The slack
 of each binding path is about 0.3 ns by these estimates. Placed slack comes from the first placement
-of the slice and is not yet known.
+of the slice.
 
-Port budgets:
+The port budgets are these.
 
 .. list-table::
    :header-rows: 1
@@ -787,11 +789,12 @@ the hold uncertainty plus the flop's hold time, and hold buffers on input ports 
 
 Every slice port is registered on both sides. The slice keeps 0.35 ns of each core port, the pin to
 its port register or its output register to the pin. The top has 0.65 ns for the wire between the
-top's register and the slice pin, up to about 200 um for the upper row. The slice's ring registers
+top's register and the slice pin, up to about 350 um from mid-strip to the outer slices of the
+upper row. The slice's ring registers
 sit at its pins, so their ports take the same 0.65 ns outside delay. The top times its ring wires
-between slices, up to about 400 um from slice 3 to slice 4, against the full 5.0 ns with the
+between slices, up to about 530 um from slice 3 to slice 4, against the full 5.0 ns with the
 slice's timing views. Flat timing across both levels with extracted parasitics, in all eight slice
-contexts, has not run yet.
+contexts, gives the measured figures.
 
 IR drop and power
 -----------------
@@ -800,18 +803,18 @@ The static drop on each rail is at most 3% of the supply, shared as 1% in the sl
 top, because the drops of the two levels add. At TT, 0.70 V, that is 7 mV in the slice and 14 mV at
 the top.
 
-The specification sets the SRAM power at 3.0 mW per 256x128 macro and 1.5 mW per 128x64 macro, so a
+SRAM power is taken as 3.0 mW per 256x128 macro and 1.5 mW per 128x64 macro, so a
 slice carries 2 x 3.0 + 2 x 1.5 = 9 mW of SRAM and the eight slices 72 mW. The top's IR analysis
 counts each slice as one load of that slice's own total power, its SRAMs at these figures plus its
 logic at the workload's activity as given by the slice's power run, and the top grid is sized for
 eight such loads. Until that run exists we plan 10 mW of logic per slice, so a slice load is about
 19 mW and the eight about 152 mW. With the top's own logic planned at 8 mW, the top grid carries
-about 160 mW, or 230 mA at 0.70 V, and each slice grid about 27 mA. These are planned figures. The
-slice's power run and the top's IR check with the slice power have not run yet.
+about 160 mW, or 230 mA at 0.70 V, and each slice grid about 27 mA. These are planned figures,
+which the slice's power run and the top's IR check with the slice power replace.
 
 Threshold voltages
 ------------------
 
 At most 35% of the cells of each level may be SLVT. Flops and clock buffers are RVT. SLVT is meant
 for the L1, L3 and L4 paths and the port paths. The share per level is reported after the first
-synthesis and again after routing (neither has run yet).
+synthesis and again after routing.
