@@ -349,8 +349,7 @@ which they were transferred. ``dmd_addr`` of a lane is read only in a cycle wher
 
 ``dmd_ready`` rises about three core cycles after ``core_rst_n`` is released. Demands accepted
 before the slices have cleared their tags wait in the skids, and the first grant follows the
-release by about 136 core cycles (our count from the design, measured by the bench run
-``core_reset``).
+release by about 136 core cycles by our count from the design.
 
 Prefetch ports
 ==============
@@ -440,8 +439,8 @@ Master rule
 -----------
 
 The chip's ring master sends at most one access at a time and sends the next only after the
-previous one has come back on its own ring input. A flit for nodes 9 to 15 comes back with ack = 0.
-A node that receives a second access for itself while it holds one answers the second at once with
+previous one has come back on its own ring input. Flits for nodes 9 to 15 leave this block
+unchanged. A node that receives a second access for itself while it holds one answers the second at once with
 ack = 1 and error = 1. Nothing else about a master that breaks the rule is specified.
 
 Access at a node
