@@ -1,0 +1,9 @@
+set core_period 10000
+set ring_period 10000
+set scan_core_delay 4000
+set scan_ring_delay 4000
+
+# Shift mode holds the scan enable high, so every clock gate is open and each flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/oxlip_pf.shared.sdc
