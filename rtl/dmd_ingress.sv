@@ -33,24 +33,38 @@ module dmd_ingress
   end
 
   // LANE SKIDS
-  demand_t          head_q   [LANES];
-  demand_t          second_q [LANES];
+  // Entries are written only from the pins and a pop only moves the read pointer, so the late
+  // grant drives a few flops and not the demand fields.
+  demand_t          entry_q [LANES][2];
+  logic [LANES-1:0] read_q;
+  logic [LANES-1:0] write_q;
   logic [LANES-1:0] head_valid_q;
   logic [LANES-1:0] second_valid_q;
   logic [LANES-1:0] ready_q;
   logic [LANES-1:0] grant;
   logic [LANES-1:0] push;
+  demand_t          head [LANES];
 
   assign push = dmd_valid & ready_q;
   assign dmd_ready = ready_q;
 
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head[l] = entry_q[l][read_q[l]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!rst_n) begin
+        read_q[l] <= 1'b0;
+        write_q[l] <= 1'b0;
         head_valid_q[l] <= 1'b0;
         second_valid_q[l] <= 1'b0;
         ready_q[l] <= 1'b0;
       end else begin
+        read_q[l] <= read_q[l] ^ grant[l];
+        write_q[l] <= write_q[l] ^ push[l];
         head_valid_q[l] <= second_valid_q[l] || push[l] || (head_valid_q[l] && !grant[l]);
         second_valid_q[l] <= head_valid_q[l] && (second_valid_q[l] || push[l]) && !grant[l];
         ready_q[l] <= !(head_valid_q[l] && (second_valid_q[l] || push[l]) && !grant[l]);
@@ -60,11 +74,8 @@ module dmd_ingress
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if ((!head_valid_q[l] || grant[l]) && (second_valid_q[l] || push[l])) begin
-        head_q[l] <= second_valid_q[l] ? second_q[l] : pin_demand[l];
-      end
       if (push[l]) begin
-        second_q[l] <= pin_demand[l];
+        entry_q[l][write_q[l]] <= pin_demand[l];
       end
     end
   end
@@ -80,7 +91,7 @@ module dmd_ingress
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       head_pool_hot[l] = '0;
-      head_pool_hot[l][head_q[l].pool] = head_valid_q[l];
+      head_pool_hot[l][head[l].pool] = head_valid_q[l];
     end
     for (int p = 0; p < POOLS; p++) begin
       pool_demands[p] = '0;
@@ -149,7 +160,7 @@ module dmd_ingress
       end
       ahead_same[l] = '0;
       for (int m = 0; m < LANES; m++) begin
-        if (m != l && head_valid_q[m] && head_q[m].pool == head_q[l].pool &&
+        if (m != l && head_valid_q[m] && head[m].pool == head[l].pool &&
             order_of(2'(m), first_q) < order_of(2'(l), first_q)) begin
           ahead_same[l] = ahead_same[l] + 2'd1;
         end
@@ -188,18 +199,17 @@ module dmd_ingress
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         for (int l = 0; l < LANES; l++) begin
-          launch_valid[LANES*s+l] <= grant[l] && head_q[l].pool[POOL_BITS-1:1] == 3'(s);
+          launch_valid[LANES*s+l] <= grant[l] && head[l].pool[POOL_BITS-1:1] == 3'(s);
         end
       end
       launch_first <= first_q;
     end
   end
 
+  // Addresses follow the heads whether granted or not, and the valid mask qualifies them.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (grant[l]) begin
-        launch_addr[LINE_BITS*l +: LINE_BITS] <= head_q[l].line;
-      end
+      launch_addr[LINE_BITS*l +: LINE_BITS] <= head[l].line;
     end
   end
 
