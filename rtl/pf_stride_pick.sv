@@ -1,0 +1,108 @@
+// Choice of the two nearest qualifying strides that fit in the candidate queue.
+module pf_stride_pick (
+  input  logic        valid,
+  input  logic [31:0] qualify,       // nearest first: +1, -1, +2, -2, ..
+  input  logic [5:0]  offset,        // demand line t
+  input  logic [1:0]  room,          // free candidate entries, 0 to 2
+  output logic [1:0]  push,          // bit 0 nearest, bit 1 second
+  output logic [5:0]  first_line,
+  output logic [5:0]  second_line,
+  output logic [63:0] prefetched,    // lines to mark prefetched
+  output logic [1:0]  pushed,
+  output logic [1:0]  dropped
+);
+
+  // PREFIX COUNTS
+  // Sklansky prefix of a count that saturates at two: after the last level, bit p of
+  // seen_one and seen_two tells that at least one or two of qualify[p:0] are set.
+  logic [31:0] seen_one [6];
+  logic [31:0] seen_two [6];
+
+  always_comb begin
+    seen_one[0] = qualify;
+    seen_two[0] = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (((bit_index >> level) & 1) == 1) begin
+          logic [4:0] left;
+          left = 5'(((bit_index >> level) << level) - 1);
+          seen_one[level+1][bit_index] = seen_one[level][bit_index] | seen_one[level][left];
+          seen_two[level+1][bit_index] = seen_two[level][bit_index] | seen_two[level][left]
+                                       | (seen_one[level][bit_index] & seen_one[level][left]);
+        end else begin
+          seen_one[level+1][bit_index] = seen_one[level][bit_index];
+          seen_two[level+1][bit_index] = seen_two[level][bit_index];
+        end
+      end
+    end
+  end
+
+  // NEAREST TWO
+  logic [31:0] first;
+  logic [31:0] second;
+  logic        room_one;
+  logic        room_two;
+
+  always_comb begin
+    first[0] = qualify[0];
+    second[0] = 1'b0;
+    for (int index = 1; index < 32; index++) begin
+      first[index] = qualify[index] && !seen_one[5][index-1];
+      second[index] = qualify[index] && seen_one[5][index-1] && !seen_two[5][index-1];
+    end
+    room_one = valid && (room != 2'd0);
+    room_two = valid && room[1];
+    push[0] = room_one && seen_one[5][31];
+    push[1] = room_two && seen_two[5][31];
+  end
+
+  // PREFETCHED LINES
+  // Strides are placed at their distance from t modulo 64, then rotated to absolute lines.
+  logic [63:0] chosen_near;
+
+  always_comb begin
+    chosen_near = '0;
+    for (int stride = 1; stride <= 16; stride++) begin
+      chosen_near[stride] = (first[2*stride-2] && room_one) || (second[2*stride-2] && room_two);
+      chosen_near[64-stride] = (first[2*stride-1] && room_one) || (second[2*stride-1] && room_two);
+    end
+    prefetched = 64'({chosen_near, chosen_near} >> (7'd64 - {1'b0, offset}));
+  end
+
+  // CANDIDATE LINES
+  logic [4:0] first_index;
+  logic [4:0] second_index;
+  logic [5:0] offset_up;
+  logic [5:0] offset_down;
+
+  always_comb begin
+    first_index = '0;
+    second_index = '0;
+    for (int index = 0; index < 32; index++) begin
+      first_index = first_index | (5'(index) & {5{first[index]}});
+      second_index = second_index | (5'(index) & {5{second[index]}});
+    end
+    offset_up = offset + 6'd1;
+    offset_down = offset - 6'd1;
+    if (first_index[0]) begin
+      first_line = offset_down - {2'b00, first_index[4:1]};
+    end else begin
+      first_line = offset_up + {2'b00, first_index[4:1]};
+    end
+    if (second_index[0]) begin
+      second_line = offset_down - {2'b00, second_index[4:1]};
+    end else begin
+      second_line = offset_up + {2'b00, second_index[4:1]};
+    end
+  end
+
+  // COUNTS
+  logic [1:0] nearest;
+
+  always_comb begin
+    nearest = valid ? (2'(seen_one[5][31]) + 2'(seen_two[5][31])) : 2'd0;
+    pushed = 2'(push[0]) + 2'(push[1]);
+    dropped = nearest - pushed;
+  end
+
+endmodule
