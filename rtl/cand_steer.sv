@@ -20,6 +20,7 @@ module cand_steer
   localparam int STAGE_LANES = 2 * SLICES;
   localparam int STAGE_COUNT_BITS = $clog2(STAGE_DEPTH + 1);
   localparam int QUEUE_COUNT_BITS = $clog2(CHAN_QUEUE_DEPTH + 1);
+  localparam int QUEUE_POINTER_BITS = $clog2(CHAN_QUEUE_DEPTH);
   localparam int PORT_COUNT_BITS = $clog2(PORT_BUFFER_DEPTH + 1);
   localparam int ORDER_BITS = 2 * STAGE_LANES;
 
@@ -34,46 +35,56 @@ module cand_steer
   line_t                  head_line [STAGE_LANES];
   logic [STAGE_LANES-1:0] stage_pop;
 
+  // Each entry has its own clock gate, opened only to write it, so the storage needs no data
+  // multiplexers. The head is read through the read pointer.
   for (genvar s = 0; s < STAGE_LANES; s++) begin : g_stage
-    candidate_t                  entry_q [STAGE_DEPTH];
+    candidate_t                  entries [STAGE_DEPTH];
     logic [STAGE_COUNT_BITS-1:0] count_q;
-    logic [STAGE_COUNT_BITS-1:0] write_slot;
+    logic [STAGE_COUNT_BITS-1:0] read_q;
+    logic [STAGE_COUNT_BITS-1:0] write_q;
     candidate_t                  incoming;
-    logic                        stage_clk;
 
     assign incoming.chan = cand_chan[3*s +: 3];
     assign incoming.line = cand_addr[LINE_BITS*s +: LINE_BITS];
-    assign write_slot = count_q - STAGE_COUNT_BITS'(stage_pop[s]);
 
-    pf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (cand_valid[s] || count_q != '0),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
+    for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_entry
+      candidate_t entry_q;
+      logic       entry_clk;
 
-    always_ff @(posedge stage_clk) begin
-      for (int e = 0; e < STAGE_DEPTH; e++) begin
-        if (cand_valid[s] && write_slot == STAGE_COUNT_BITS'(e)) begin
-          entry_q[e] <= incoming;
-        end else if (stage_pop[s] && e < STAGE_DEPTH - 1) begin
-          entry_q[e] <= entry_q[e+1];
-        end
+      pf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (cand_valid[s] && write_q == STAGE_COUNT_BITS'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= incoming;
       end
+
+      assign entries[e] = entry_q;
     end
 
     // The slice sends only with a staging credit, so a push never meets a full FIFO.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= '0;
+        read_q <= '0;
+        write_q <= '0;
       end else begin
         count_q <= count_q + STAGE_COUNT_BITS'(cand_valid[s]) - STAGE_COUNT_BITS'(stage_pop[s]);
+        if (stage_pop[s]) begin
+          read_q <= read_q == STAGE_COUNT_BITS'(STAGE_DEPTH - 1) ? '0 : read_q + 1'b1;
+        end
+        if (cand_valid[s]) begin
+          write_q <= write_q == STAGE_COUNT_BITS'(STAGE_DEPTH - 1) ? '0 : write_q + 1'b1;
+        end
       end
     end
 
     assign head_valid[s] = count_q != '0;
-    assign head_chan[s] = entry_q[0].chan;
-    assign head_line[s] = entry_q[0].line;
+    assign head_chan[s] = entries[read_q].chan;
+    assign head_line[s] = entries[read_q].line;
   end
 
   // CHANNEL TAKE
@@ -141,12 +152,12 @@ module cand_steer
     logic                        take_two;
     line_t                       first_line;
     line_t                       second_line;
-    line_t                       entry_q [CHAN_QUEUE_DEPTH];
-    logic [QUEUE_COUNT_BITS-1:0] count_q;
-    logic [QUEUE_COUNT_BITS-1:0] write_slot;
+    line_t                         entries [CHAN_QUEUE_DEPTH];
+    logic [QUEUE_COUNT_BITS-1:0]   count_q;
+    logic [QUEUE_POINTER_BITS-1:0] read_q;
+    logic [QUEUE_POINTER_BITS-1:0] write_q;
     logic [PORT_COUNT_BITS-1:0]  credit_q;
     logic                        send;
-    logic                        queue_clk;
 
     assign full = count_q == QUEUE_COUNT_BITS'(CHAN_QUEUE_DEPTH);
     assign room_two = count_q <= QUEUE_COUNT_BITS'(CHAN_QUEUE_DEPTH - 2);
@@ -186,39 +197,46 @@ module cand_steer
 
     // Channel queue
     assign send = count_q != '0 && credit_q != '0;
-    assign write_slot = count_q - QUEUE_COUNT_BITS'(send);
 
-    pf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (request[c] != '0 || count_q != '0),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clk)
-    );
+    for (genvar e = 0; e < CHAN_QUEUE_DEPTH; e++) begin : g_entry
+      line_t entry_q;
+      logic  entry_clk;
+      logic  write_first;
+      logic  write_second;
 
-    always_ff @(posedge queue_clk) begin
-      for (int e = 0; e < CHAN_QUEUE_DEPTH; e++) begin
-        if (take_one && write_slot == QUEUE_COUNT_BITS'(e)) begin
-          entry_q[e] <= first_line;
-        end else if (take_two && write_slot + 1'b1 == QUEUE_COUNT_BITS'(e)) begin
-          entry_q[e] <= second_line;
-        end else if (send && e < CHAN_QUEUE_DEPTH - 1) begin
-          entry_q[e] <= entry_q[e+1];
-        end
+      assign write_first = take_one && write_q == QUEUE_POINTER_BITS'(e);
+      assign write_second = take_two && write_q + 1'b1 == QUEUE_POINTER_BITS'(e);
+
+      pf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_first || write_second),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= write_first ? first_line : second_line;
       end
+
+      assign entries[e] = entry_q;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= '0;
+        read_q <= '0;
+        write_q <= '0;
         credit_q <= PORT_COUNT_BITS'(PORT_BUFFER_DEPTH);
       end else begin
         count_q <= count_q + QUEUE_COUNT_BITS'(take_one) + QUEUE_COUNT_BITS'(take_two) - QUEUE_COUNT_BITS'(send);
+        read_q <= read_q + QUEUE_POINTER_BITS'(send);
+        write_q <= write_q + QUEUE_POINTER_BITS'(take_one) + QUEUE_POINTER_BITS'(take_two);
         credit_q <= credit_q - PORT_COUNT_BITS'(send) + PORT_COUNT_BITS'(port_credit[c]);
       end
     end
 
     assign port_valid[c] = send;
-    assign port_addr[LINE_BITS*c +: LINE_BITS] = entry_q[0];
+    assign port_addr[LINE_BITS*c +: LINE_BITS] = entries[read_q];
   end
 
   // POPS AND DROP COUNTS
