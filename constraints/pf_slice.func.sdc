@@ -1,9 +1,6 @@
 set core_period 1000
 set ring_period 5000
 
-# The slice keeps 350 ps of the core period, so the top's side of every port is 650 ps.
-set port_delay 650
-
 # Functional mode holds the scan enable low, so the clock gates follow their own enables.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -16,33 +16,36 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the registers. The slice keeps 350 ps of every period at
+# its ports and the top has the rest, so that the ring's hop from one slice's output register to the next
+# slice's input register fits the ring period too.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
+set core_delay [expr {$core_period - 350}]
+set ring_delay [expr {$ring_period - 350}]
 
 # CORE PORTS
 set core_inputs [get_ports {core_rst_n dmd_valid[*] dmd_addr[*] dmd_first[*] cand_credit[*] scan_in[0] scan_in[1]}]
 set core_outputs [get_ports {dmd_credit[*] cand_valid[*] cand_addr[*] cand_chan[*] scan_out[0] scan_out[1]}]
-set_input_delay {*}$core_edge -max $port_delay $core_inputs
+set_input_delay {*}$core_edge -max $core_delay $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max $port_delay $core_outputs
+set_output_delay {*}$core_edge -max $core_delay $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # RING PORTS
 set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[2]}]
 set ring_outputs [get_ports {ring_out_* scan_out[2]}]
-set_input_delay {*}$ring_edge -max $port_delay $ring_inputs
+set_input_delay {*}$ring_edge -max $ring_delay $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
-set_output_delay {*}$ring_edge -max $port_delay $ring_outputs
+set_output_delay {*}$ring_edge -max $ring_delay $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # NODE STRAP
-# The node number is read by the register block and by the ring node, so it is timed on both clocks.
-set_input_delay {*}$core_edge -max $port_delay [get_ports {slice_id[*]}]
+# The node number is a constant tie of the top. It is timed on the core clock, and its paths into the ring
+# node fall under the bound of the core to ring crossings below.
+set_input_delay {*}$core_edge -max $core_delay [get_ports {slice_id[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {slice_id[*]}]
-set_input_delay {*}$ring_edge -max $port_delay -add_delay [get_ports {slice_id[*]}]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {slice_id[*]}]
 
 # CORE AND RING CROSSINGS
 # The ring node hands an access to the core domain by a request through a two-flop synchronizer and holds

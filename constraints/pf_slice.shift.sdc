@@ -1,9 +1,6 @@
 set core_period 10000
 set ring_period 10000
 
-# The slice keeps the same 35% share of the shift period at its ports.
-set port_delay 6500
-
 # Shift mode holds the scan enable high, so every clock gate is open and each flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
