@@ -45,11 +45,9 @@ for lib in "$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$lib_dir/fakeram7_
 done
 gatesyn ref --top "$top" "${ref_libs[@]}" "${blackbox[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
-# Where the RTL leaves a value open (x, undriven, full or parallel case), the netlist may take any value there.
-golden_x=free
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-  golden_x=dont_care
-fi
+# An x, undriven net or open case of the RTL is listed for the reader. The proof still holds the netlist to
+# every value of such an x (golden_x: free).
+grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true
 
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
@@ -61,7 +59,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off

@@ -1,6 +1,7 @@
-
 # ARGUMENTS
 set blackboxes {}
+set models {}
+set held {}
 set threads 1
 while {[llength $argv] && [lindex $argv 0] ne "--"} {
   set argv [lassign $argv option value]
@@ -11,6 +12,8 @@ while {[llength $argv] && [lindex $argv 0] ne "--"} {
     -lib_dir { set lib_dir $value }
     -threads { set threads $value }
     -blackbox { lappend blackboxes $value }
+    -model { lappend models $value }
+    -held { lappend held $value }
     default { error "synth.tcl: unknown option $option" }
   }
 }
@@ -20,7 +23,7 @@ set_thread_count $threads
 
 # LIBRARIES
 # Slow corner only. The first file sets ps and fF. Flops and clock gates come from RVT alone, and the SRAM
-# views, which are in ns and pF, come last.
+# views, which are in ns and pF, and the timing models of black boxes come last.
 set libs [glob $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib*]
 foreach vt {RVT LVT SLVT} {
   foreach group {SIMPLE INVBUF AO OA} {
@@ -31,7 +34,7 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend libs [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
 lappend libs $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x128.lib
-read_liberty $libs
+read_liberty [concat $libs $models]
 
 # The layout swaps every flop for its scan twin (DFFHQN to SDFH), so only flops that have one are used.
 # Latches, falling-edge and asynchronous flops, and clock gates other than the wrapper's are barred too.
@@ -77,28 +80,37 @@ synthesize -stages $out/hints
 write_hints $out/hints
 
 # UNCONSTRAINED ENDPOINTS
-# Each is told as a warning (TCL-003), which the make rule turns into a failure. A register input or an output
-# that logic drives must be timed, and so must every input that reaches one.
+# Each is told as a warning (TCL-003), which the make rule turns into a failure. A register or macro input and
+# an output must be timed where a live signal reaches them, and so must every input that reaches one. Ports
+# held by case analysis and black boxes without a timing model are not live.
+proc live_starts {pins} {
+  set live {}
+  foreach start $pins {
+    if {[get_property $start is_port]} {
+      if {[get_full_name $start] ni $::held} { lappend live $start }
+    } elseif {[llength [get_lib_cells -quiet [get_property [$start instance] ref_name]]]} {
+      lappend live $start
+    }
+  }
+  return $live
+}
+
 set untimed 1e29
 set data_pins {}
 foreach pin [all_registers -data_pins] {
   dict set data_pins [get_full_name $pin] 1
-  if {[get_property $pin slack_max] > $untimed} {
+  if {[get_property $pin slack_max] > $untimed && [llength [live_starts [get_fanin -to $pin -startpoints_only]]]} {
     flow_warning "unconstrained endpoint [get_full_name $pin]"
   }
 }
-# A black box has no timing, so an output that only a box drives is left to the timing of its level.
 foreach port [all_outputs] {
-  if {[get_property $port slack_max] < $untimed} continue
-  foreach start [get_fanin -to $port -startpoints_only] {
-    if {[get_property $start is_port] || [llength [get_lib_cells -quiet [get_property [$start instance] ref_name]]]} {
-      flow_warning "unconstrained endpoint [get_full_name $port]"
-      break
-    }
+  if {[get_property $port slack_max] > $untimed && [llength [live_starts [get_fanin -to $port -startpoints_only]]]} {
+    flow_warning "unconstrained endpoint [get_full_name $port]"
   }
 }
 foreach port [all_inputs] {
-  if {[get_property $port slack_max] < $untimed || [get_property $port is_clock]} continue
+  if {[get_full_name $port] in $held || [get_property $port is_clock]} continue
+  if {[get_property $port slack_max] < $untimed} continue
   foreach end [get_fanout -from $port -endpoints_only] {
     if {[dict exists $data_pins [get_full_name $end]] || [get_property $end is_port]} {
       flow_warning "unconstrained start [get_full_name $port]"
