@@ -283,6 +283,7 @@ module pf_lookup
   logic                l3_way;
   logic                l3_take_row;
   logic                l3_take_update;
+  logic [11:0]         l3_shift;       // t decoded for the stride tests
   demand_t             l3_demand;
   logic [ROW_BITS-1:0] l3_row;
   logic                l3_clk;
@@ -301,6 +302,9 @@ module pf_lookup
     l3_take_update <= l2_hit && in_flight_match;
     l3_demand <= l2_demand;
     l3_row <= l2_bank ? map_rdata[1] : map_rdata[0];
+    for (int group = 0; group < 3; group++) begin
+      l3_shift[4*group +: 4] <= 4'b0001 << l2_demand.offset[2*group +: 2];
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -331,6 +335,7 @@ module pf_lookup
   pf_stride_test u_test (
     .row     (merged),
     .offset  (l3_demand.offset),
+    .shift   (l3_shift),
     .enable  (cand_en),
     .qualify (qualify)
   );
@@ -338,6 +343,7 @@ module pf_lookup
   // L4 REGISTERS
   logic [ROW_BITS-1:0] l4_base;
   logic [31:0]         l4_qualify;
+  logic [11:0]         l4_shift;
   logic                l4_clk;
 
   pf_clock_gate u_gate_l4 (
@@ -352,6 +358,7 @@ module pf_lookup
     l4_demand <= l3_demand;
     l4_base <= base_row;
     l4_qualify <= qualify;
+    l4_shift <= l3_shift;
   end
 
   always_ff @(posedge core_clk) begin
@@ -375,6 +382,7 @@ module pf_lookup
     .valid       (l4_valid),
     .qualify     (l4_qualify),
     .offset      (l4_demand.offset),
+    .shift       (l4_shift),
     .room        (cand_room),
     .push        (cand_push),
     .first_line  (first_line),

@@ -3,6 +3,7 @@ module pf_stride_pick (
   input  logic        valid,
   input  logic [31:0] qualify,       // nearest first: +1, -1, +2, -2, ..
   input  logic [5:0]  offset,        // demand line t
+  input  logic [11:0] shift,         // t[5:4], t[3:2], t[1:0], each one-hot
   input  logic [1:0]  room,          // free candidate entries, 0 to 2
   output logic [1:0]  push,          // bit 0 nearest, bit 1 second
   output logic [5:0]  first_line,
@@ -57,16 +58,26 @@ module pf_stride_pick (
   end
 
   // PREFETCHED LINES
-  // Strides are placed at their distance from t modulo 64, then rotated to absolute lines.
-  logic [63:0] chosen_near;
+  // Strides are placed at their distance from t modulo 64, then rotated to absolute lines
+  // by the decoded shift, one AND-OR a level.
+  logic [63:0] chosen_step [4];
 
   always_comb begin
-    chosen_near = '0;
+    chosen_step[0] = '0;
     for (int stride = 1; stride <= 16; stride++) begin
-      chosen_near[stride] = (first[2*stride-2] && room_one) || (second[2*stride-2] && room_two);
-      chosen_near[64-stride] = (first[2*stride-1] && room_one) || (second[2*stride-1] && room_two);
+      chosen_step[0][stride] = (first[2*stride-2] && room_one) || (second[2*stride-2] && room_two);
+      chosen_step[0][64-stride] = (first[2*stride-1] && room_one) || (second[2*stride-1] && room_two);
     end
-    prefetched = 64'({chosen_near, chosen_near} >> (7'd64 - {1'b0, offset}));
+    for (int level = 0; level < 3; level++) begin
+      chosen_step[level+1] = '0;
+      for (int amount = 0; amount < 4; amount++) begin
+        if (shift[4*level + amount]) begin
+          chosen_step[level+1] = chosen_step[level+1]
+                               | 64'({chosen_step[level], chosen_step[level]} >> (64 - (amount << (2*level))));
+        end
+      end
+    end
+    prefetched = chosen_step[3];
   end
 
   // CANDIDATE LINES
