@@ -81,29 +81,20 @@ module pf_stride_pick (
   end
 
   // CANDIDATE LINES
-  logic [4:0] first_index;
-  logic [4:0] second_index;
-  logic [5:0] offset_up;
-  logic [5:0] offset_down;
+  // The line of every stride is formed from t alone, in parallel with the prefix, so the
+  // choice only selects among them.
+  logic [5:0] stride_line [32];
 
   always_comb begin
-    first_index = '0;
-    second_index = '0;
+    for (int stride = 1; stride <= 16; stride++) begin
+      stride_line[2*stride-2] = offset + 6'(stride);
+      stride_line[2*stride-1] = offset - 6'(stride);
+    end
+    first_line = '0;
+    second_line = '0;
     for (int index = 0; index < 32; index++) begin
-      first_index = first_index | (5'(index) & {5{first[index]}});
-      second_index = second_index | (5'(index) & {5{second[index]}});
-    end
-    offset_up = offset + 6'd1;
-    offset_down = offset - 6'd1;
-    if (first_index[0]) begin
-      first_line = offset_down - {2'b00, first_index[4:1]};
-    end else begin
-      first_line = offset_up + {2'b00, first_index[4:1]};
-    end
-    if (second_index[0]) begin
-      second_line = offset_down - {2'b00, second_index[4:1]};
-    end else begin
-      second_line = offset_up + {2'b00, second_index[4:1]};
+      first_line = first_line | (stride_line[index] & {6{first[index]}});
+      second_line = second_line | (stride_line[index] & {6{second[index]}});
     end
   end
 
