@@ -44,6 +44,12 @@ mutants:
 -include tools/pnr.mk
 -include flow/flow.mk
 
+# CONTINUOUS INTEGRATION
+CI_STEPS ?= model test-top test-slice
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
 .PHONY: help
 help:
 	@echo "make model | test | mutants | synth | eqcheck | floorplan | place | early | check-floorplan | ci | signoff"

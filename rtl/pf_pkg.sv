@@ -5,7 +5,7 @@ package pf_pkg;
   localparam int LANES = 4;
   localparam int SLICES = 8;
   localparam int CHANNELS = 8;
-  localparam int QUEUE_DEPTH = 16;            // demand and candidate queue entries per slice
+  localparam int QUEUE_DEPTH = 32;            // demand and candidate queue entries per slice
   localparam int BANK_CREDITS = QUEUE_DEPTH / 2;
   localparam int STAGE_DEPTH = 3;             // staging FIFO per candidate lane at the top
   localparam int CHAN_QUEUE_DEPTH = 4;
