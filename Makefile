@@ -41,11 +41,12 @@ mutants:
 	signoff run signoff/oxlip_pf.toml --only mutants --out $(BUILD)/signoff/mutants-oxlip_pf
 
 -include tools/synth.mk
+-include tools/four_state.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= model test-top test-slice
+CI_STEPS ?= model four-state test-top test-slice
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
