@@ -1,0 +1,42 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = pf_slice
+export PLATFORM = asap7
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/pf_slice.func.sdc
+
+# LIBRARIES
+# Synthesis maps to all three threshold flavours. RVT comes first, which gives the flops and clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# FLOORPLAN
+# The core is sized from the synthesized netlist (flow/scripts/slice_size.tcl): its height is one SRAM column's,
+# its width gives the starting utilization of cells, scan flops and SRAMs.
+export SLICE_UTILIZATION = 0.54
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/slice_size.tcl
+export SLICE_UTILIZATION_RANGE = 50 60
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/slice_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/slice_keepouts.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export SLICE_ECO_KEEPOUT_SHARE = 0.05
+
+# POWER
+export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_done.tcl
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_done.tcl

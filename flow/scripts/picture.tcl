@@ -1,0 +1,19 @@
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# PLACED VIEW
+# The supply wires are taken out of this session's copy so that cells, macros, pins and regions show.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in { POWER GROUND } } {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+save_image -width 1600 -display_option {Misc/Regions true} $::env(IMAGE)
+
+# CONGESTION VIEW
+# RUDY, the placer's estimate of routing demand from the nets' bounding boxes.
+save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(CONGESTION_IMAGE)
