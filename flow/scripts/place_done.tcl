@@ -21,11 +21,47 @@ foreach inst [$block getInsts] {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# check_setup also lists endpoints that only a set_max_delay bounds, so each is looked up again. An endpoint
+# that matches the regular expression UNCONSTRAINED_WAIVED is reported, with the reason given where that
+# variable is set.
 sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-if { [regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_report -> count] } {
-  utl::error FLW 953 "$count unconstrained endpoints:\n$setup_report"
-} elseif { [string trim $setup_report] != "" } {
-  utl::error FLW 954 "Unread check_setup output:\n$setup_report"
+set lines [split [string trim $setup_report] "\n"]
+set unconstrained {}
+if { [llength $lines] } {
+  if { ![regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} [lindex $lines 0] -> count] \
+    || $count != [llength $lines] - 1 } {
+    utl::error FLW 954 "Unread check_setup output:\n$setup_report"
+  }
+  foreach name [lrange $lines 1 end] {
+    set name [string trim $name]
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint eq "" } {
+      set endpoint [get_ports -quiet $name]
+    }
+    if { $endpoint eq "" } {
+      utl::error FLW 955 "Endpoint $name of check_setup is not found"
+    }
+    sta::with_output_to_variable path { report_checks -to $endpoint -format end }
+    if { [string match "*No paths found*" $path] } {
+      lappend unconstrained $name
+    }
+  }
+}
+set waived {}
+set failed {}
+set waiver [expr { [info exists ::env(UNCONSTRAINED_WAIVED)] ? $::env(UNCONSTRAINED_WAIVED) : {^$} }]
+foreach name $unconstrained {
+  if { [regexp -- $waiver $name] } {
+    lappend waived $name
+  } else {
+    lappend failed $name
+  }
+}
+if { [llength $waived] } {
+  utl::warn FLW 956 "[llength $waived] unconstrained endpoints waived by UNCONSTRAINED_WAIVED: $waived"
+}
+if { [llength $failed] } {
+  utl::error FLW 953 "[llength $failed] unconstrained endpoints: $failed"
 }
 
 # PLACED TIMING

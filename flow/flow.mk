@@ -1,0 +1,98 @@
+# LAYOUT FLOW
+# Each level runs the flow's stages under build/pnr/LEVEL. A stage redoes when the content of its inputs changes.
+PNR_DIR := $(abspath $(BUILD))/pnr
+PNR_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PNR_TECH_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(PNR_THREADS) $(PNR_FLOW_VARS) \
+  'DONT_USE_CELLS=$(PNR_DONT_USE)'
+
+# OpenSTA's warnings for an SDC object that matches nothing
+SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .* not found|STA-0473
+
+SLICE_SDC ?= constraints/pf_slice.func.sdc
+SLICE_SDC_PARTS ?= constraints/pf_slice.shared.sdc
+TOP_SDC ?= constraints/oxlip_pf.func.sdc
+TOP_SDC_PARTS ?= constraints/oxlip_pf.shared.sdc
+
+define level_dirs
+$(1)_WORK := $(PNR_DIR)/$(2)
+$(1)_RESULTS := $(PNR_DIR)/$(2)/results/asap7/$(2)/base
+$(1)_LOGS := $(PNR_DIR)/$(2)/logs/asap7/$(2)/base
+$(1)_REPORTS := $(PNR_DIR)/$(2)/reports/asap7/$(2)/base
+endef
+$(eval $(call level_dirs,SLICE,pf_slice))
+$(eval $(call level_dirs,TOP,oxlip_pf))
+
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  SDC_FILE=$(abspath $(SLICE_SDC))
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
+  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_RESULTS)
+
+.PHONY: floorplan place floorplan-slice place-slice floorplan-top place-top check-floorplan
+floorplan: floorplan-slice floorplan-top
+place: place-slice place-top
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.def
+place-slice: $(SLICE_RESULTS)/3_place.def $(PNR_DIR)/pf_slice_placed.png
+floorplan-top: $(TOP_RESULTS)/2_floorplan.def
+place-top: $(TOP_RESULTS)/3_place.def $(PNR_DIR)/oxlip_pf_placed.png
+
+# SLICE
+STAMP_FILES_slice-floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/pnr.mk flow/pf_slice/config.mk \
+  flow/scripts/slice_size.tcl flow/scripts/slice_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_macros.tcl \
+  flow/scripts/slice_keepouts.tcl flow/scripts/slice_pdn.tcl flow/scripts/floorplan_done.tcl
+$(call content_stamp,slice-floorplan): $(SLICE_NETLIST) $(SLICE_SDC)
+
+$(SLICE_RESULTS)/2_floorplan.def: $(call content_stamp,slice-floorplan)
+	rm -rf $(SLICE_WORK)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth
+	! grep -E '$(SDC_UNMATCHED)' $(SLICE_LOGS)/1_synth.log
+	. $(SLICE_RESULTS)/floorplan.vars && export DIE_AREA CORE_AREA && $(SLICE_FLOW) do-floorplan
+
+STAMP_FILES_slice-place = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/place_done.tcl
+$(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def $(call content_stamp,slice-place)
+	$(SLICE_FLOW) do-place
+
+# SLICE VIEWS FOR THE TOP
+# The abstract and the timing model come from the placed slice, so the top can be placed before the slice is
+# routed. They are estimates for the top's placement only.
+$(SLICE_RESULTS)/pf_slice.lef: $(SLICE_RESULTS)/3_place.def
+	$(SLICE_FLOW) ABSTRACT_SOURCE=3_place do-generate_abstract
+
+# TOP
+STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/oxlip_pf/config.mk \
+  flow/scripts/top_size.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl \
+  flow/scripts/top_pdn.tcl flow/scripts/floorplan_done.tcl
+$(call content_stamp,top-floorplan): $(TOP_NETLIST) $(TOP_SDC)
+
+$(TOP_RESULTS)/2_floorplan.def: $(call content_stamp,top-floorplan) $(SLICE_RESULTS)/pf_slice.lef
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+	! grep -E '$(SDC_UNMATCHED)' $(TOP_LOGS)/1_synth.log
+	. $(TOP_RESULTS)/floorplan.vars && export DIE_AREA CORE_AREA TOP_SLICE_ORIGIN TOP_SLICE_PITCH && \
+	  $(TOP_FLOW) do-floorplan
+
+STAMP_FILES_top-place = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_regions.tcl flow/scripts/place_done.tcl
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/2_floorplan.def $(call content_stamp,top-place)
+	$(TOP_FLOW) do-place
+
+# PICTURES
+# The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database.
+$(PNR_DIR)/pf_slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/scripts/picture.tcl
+	LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+$(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_RESULTS)/pf_slice.lef flow/scripts/picture.tcl
+	LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
