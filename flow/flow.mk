@@ -86,13 +86,25 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/2_floorplan.def $(call content_stamp,
 	$(TOP_FLOW) do-place
 
 # PICTURES
-# The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database.
+# The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database. The slice
+# shows its keep-out regions; the top's unit regions would hide its cells.
 $(PNR_DIR)/pf_slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/scripts/picture.tcl
 	LEFS="$(PNR_TECH_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
-	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) QT_QPA_PLATFORM=offscreen \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 $(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_RESULTS)/pf_slice.lef flow/scripts/picture.tcl
 	LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
-	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) QT_QPA_PLATFORM=offscreen \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=false QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan-slice check-floorplan-top
+check-floorplan: check-floorplan-slice check-floorplan-top
+check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
+	LEVEL=pf_slice DEF=$< CONFIG=flow/pf_slice/config.mk LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan-top: $(TOP_RESULTS)/3_place.def
+	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl

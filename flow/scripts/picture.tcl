@@ -4,15 +4,18 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # PLACED VIEW
-# The supply wires are taken out of this session's copy so that cells, macros, pins and regions show.
+# The supply wires and pins are taken out of this session's copy so that cells, macros, pins and regions show.
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] in { POWER GROUND } } {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
+    foreach bterm [$net getBTerms] {
+      odb::dbBTerm_destroy $bterm
+    }
   }
 }
-save_image -width 1600 -display_option {Misc/Regions true} $::env(IMAGE)
+save_image -resolution 0.1 -display_option [list Misc/Regions $::env(SHOW_REGIONS)] $::env(IMAGE)
 
 # CONGESTION VIEW
 # RUDY, the placer's estimate of routing demand from the nets' bounding boxes.

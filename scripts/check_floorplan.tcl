@@ -1,0 +1,461 @@
+set failures 0
+
+proc report { result name detail } {
+  global failures
+  puts [format "%-4s %-22s %s" $result $name $detail]
+  if { $result == "FAIL" } {
+    incr failures
+  }
+}
+
+proc check { name passed detail } {
+  report [expr { $passed ? "PASS" : "FAIL" }] $name $detail
+}
+
+proc microns { value } {
+  return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# FLOW SETTINGS
+proc read_settings { path } {
+  set settings {}
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^export\s+([A-Z_0-9]+)\s*\??=\s*(.*)$} $line -> name value] } {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $file
+  return $settings
+}
+
+proc setting { settings name } {
+  if { ![dict exists $settings $name] } {
+    error "flow setting $name is missing"
+  }
+  return [dict get $settings $name]
+}
+
+proc bus_bits { name low high } {
+  set bits {}
+  for { set bit $low } { $bit <= $high } { incr bit } {
+    lappend bits "${name}\[$bit\]"
+  }
+  return $bits
+}
+
+proc signal_bterms { block } {
+  set bterms {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ni { POWER GROUND } } {
+      lappend bterms $bterm
+    }
+  }
+  return $bterms
+}
+
+# Returns the edge (south, north, west, east) that a pin touches, or "none".
+proc pin_edge { bterm die } {
+  set box [$bterm getBBox]
+  foreach { edge touches } [list \
+    south [expr { [$box yMin] == [$die yMin] }] north [expr { [$box yMax] == [$die yMax] }] \
+    west [expr { [$box xMin] == [$die xMin] }] east [expr { [$box xMax] == [$die xMax] }]] {
+    if { $touches } {
+      return $edge
+    }
+  }
+  return none
+}
+
+proc pin_layer { bterm } {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [$box getTechLayer]
+    }
+  }
+  error "pin [$bterm getName] has no shape"
+}
+
+# CORE
+# A DEF has no core box, and its rows stop at the macros, so the core is the box around the rows and macros.
+# Returns { west south east north } in database units.
+proc core_box { block } {
+  set boxes {}
+  foreach row [$block getRows] {
+    lappend boxes [$row getBBox]
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if { ![llength $boxes] } {
+    error "no rows in the DEF"
+  }
+  set core [list [[lindex $boxes 0] xMin] [[lindex $boxes 0] yMin] [[lindex $boxes 0] xMax] [[lindex $boxes 0] yMax]]
+  foreach box $boxes {
+    lassign $core west south east north
+    set core [list [expr { min($west, [$box xMin]) }] [expr { min($south, [$box yMin]) }] \
+      [expr { max($east, [$box xMax]) }] [expr { max($north, [$box yMax]) }]]
+  }
+  return $core
+}
+
+proc core_area { core } {
+  lassign $core west south east north
+  return [expr { [microns [expr { $east - $west }]] * [microns [expr { $north - $south }]] }]
+}
+
+# UTILIZATION
+proc check_utilization { block low high } {
+  set core [core_box $block]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr { $used + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  }
+  set percent [expr { 100 * $used / [core_area $core] }]
+  check utilization [expr { $percent >= $low && $percent <= $high }] \
+    [format "%.1f%% of the core in cells, taps and macros (limits %s to %s%%)" $percent $low $high]
+}
+
+# SCAN
+# Every flop but a synchronizer's first stage must be a scan flop. Chains count once they are stitched, that is
+# once a scan input reaches a scan flop, since the RTL leaves the level's own scan inputs unread.
+proc check_scan { block chains } {
+  set plain {}
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { [string match SDF* $name] } {
+      lappend scan_flops $inst
+    } elseif { [regexp {^(DFF|DHL|DLL)} $name] && ![string match *stage1_q* [$inst getName]] } {
+      lappend plain "[$inst getName] ($name)"
+    }
+  }
+  check scan_flops [expr { ![llength $plain] }] \
+    "[llength $scan_flops] scan flops, [llength $plain] other flops or latches: [lrange $plain 0 4]"
+
+  set own 0
+  set into_slices 0
+  foreach bterm [$block getBTerms] {
+    if { [string match scan_in* [$bterm getName]] && [$bterm getNet] != "NULL" } {
+      switch [chain_start [$bterm getNet] 20] {
+        flop { incr own }
+        slice { incr into_slices }
+      }
+    }
+  }
+  if { !$own } {
+    report SKIP scan_chains "chains are not stitched yet: no scan input reaches a scan flop\
+      ($into_slices go to slice pins), $chains expected"
+    return
+  }
+  check scan_chains [expr { $own + $into_slices == $chains }] \
+    "[expr { $own + $into_slices }] scan inputs start a chain ($into_slices of them in a slice), $chains expected"
+}
+
+# Follows a net through buffers and tells whether it reaches a scan flop's SI, a slice's scan input, or neither.
+proc chain_start { net depth } {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && $pin == "SI" } {
+      return flop
+    }
+    if { [$master getName] == "pf_slice" && [string match scan_in* $pin] } {
+      return slice
+    }
+    if { $depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          set found [chain_start [$output getNet] [expr { $depth - 1 }]]
+          if { $found != "none" } {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return none
+}
+
+proc check_layers { block settings expected_max supply_max } {
+  set tech [$block getTech]
+  set max_name [setting $settings MAX_ROUTING_LAYER]
+  check routing_setting [expr { $max_name == $expected_max }] "MAX_ROUTING_LAYER is $max_name, $expected_max expected"
+  set max_level [[$tech findLayer $expected_max] getRoutingLevel]
+  set supply_level [[$tech findLayer $supply_max] getRoutingLevel]
+
+  set high_pins {}
+  foreach bterm [signal_bterms $block] {
+    if { [[pin_layer $bterm] getRoutingLevel] > $max_level } {
+      lappend high_pins [$bterm getName]
+    }
+  }
+  set high_supply {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getRoutingLevel] > $supply_level } {
+            lappend high_supply [$net getName]
+          }
+        }
+      }
+    }
+  }
+
+  # Signal wires are read from the DEF's NETS section, where each segment names its layer.
+  set file [open $::env(DEF)]
+  set def [read $file]
+  close $file
+  set nets_start [string first "\nNETS " $def]
+  set nets [expr { $nets_start < 0 ? "" : [string range $def $nets_start [string first "\nEND NETS" $def $nets_start]] }]
+  set high_wires 0
+  foreach { - layer } [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $nets] {
+    set tech_layer [$tech findLayer $layer]
+    if { $tech_layer == "NULL" } {
+      error "DEF wire on unknown layer $layer"
+    }
+    if { [$tech_layer getRoutingLevel] > $max_level } {
+      incr high_wires
+    }
+  }
+  check signal_layers [expr { ![llength $high_pins] && !$high_wires }] \
+    "pins above $expected_max: [llength $high_pins], wire segments above it: $high_wires"
+  check supply_layers [expr { ![llength $high_supply] }] \
+    "supply nets with wires above $supply_max: [lsort -unique $high_supply]"
+}
+
+# SLICE
+proc check_slice { block settings } {
+  set die [$block getDieArea]
+  set core [core_box $block]
+  check_utilization $block {*}[setting $settings SLICE_UTILIZATION_RANGE]
+
+  # Pins
+  set off_edge {}
+  set bterms [signal_bterms $block]
+  foreach bterm $bterms {
+    if { [pin_edge $bterm $die] != "south" } {
+      lappend off_edge "[$bterm getName] ([pin_edge $bterm $die])"
+    }
+  }
+  check south_pins [expr { ![llength $off_edge] && [llength $bterms] }] \
+    "[expr { [llength $bterms] - [llength $off_edge] }] of [llength $bterms] signal pins on the south edge\
+    [expr { [llength $off_edge] ? "off it: [lrange $off_edge 0 4]" : "" }]"
+
+  # SRAM columns
+  set die_middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  set faults {}
+  set tags {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin_sum 0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ni { POWER GROUND } } {
+        set pin_box [$iterm getBBox]
+        set pin_sum [expr { $pin_sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 }]
+        incr pin_count
+      }
+    }
+    set center [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set pins_east [expr { $pin_sum / $pin_count > $center }]
+    set west_column [expr { $center < $die_middle }]
+    if { $pins_east != $west_column } {
+      lappend faults "[$inst getName] ([$inst getOrient]) faces away from the middle"
+    }
+    if { ($west_column && [$box xMin] != [lindex $core 0]) || (!$west_column && [$box xMax] != [lindex $core 2]) } {
+      lappend faults "[$inst getName] is not on its core edge"
+    }
+    if { [string match fakeram7_128x64 [$master getName]] } {
+      lappend tags $inst
+      if { [$box yMin] != [lindex $core 1] } {
+        lappend faults "[$inst getName] is not flush with the south core edge"
+      }
+    }
+  }
+  check macro_orientation [expr { ![llength $faults] && [llength $tags] == 2 }] \
+    [expr { [llength $faults] ? $faults : "[llength $tags] tag SRAMs at the south end, every SRAM on its core edge with pins facing the middle" }]
+
+  # ECO keep-outs
+  set free [core_area $core]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set free [expr { $free - [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]] }]
+    }
+  }
+  set share [setting $settings SLICE_ECO_KEEPOUT_SHARE]
+  foreach bank { 0 1 } {
+    set region [$block findRegion eco_keepout_$bank]
+    if { $region == "NULL" } {
+      check eco_keepout_$bank 0 "region eco_keepout_$bank is missing"
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set area [expr { [microns [$box getDX]] * [microns [$box getDY]] }]
+    set intruders 0
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      set member [expr { $group != "NULL" && [$group getName] == "eco_keepout_$bank" }]
+      set inst_box [$inst getBBox]
+      if { !$member && [$inst_box xMin] < [$box xMax] && [$inst_box xMax] > [$box xMin] \
+        && [$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin] } {
+        incr intruders
+      }
+    }
+    set beside {}
+    foreach tag $tags {
+      set tag_box [$tag getBBox]
+      set distance [expr { max([$box xMin] - [$tag_box xMax], [$tag_box xMin] - [$box xMax]) }]
+      if { [$box yMin] == [$tag_box yMin] && $distance >= 0 && [microns $distance] <= 10 } {
+        set beside [$tag getName]
+      }
+    }
+    check eco_keepout_$bank [expr { !$intruders && $beside != "" && $area >= 0.8 * $share * $free \
+      && $area <= 1.2 * $share * $free && [$region getRegionType] == "EXCLUSIVE" }] \
+      [format "%.0f um2 (%.1f%% of the free area) beside %s, %s, %d cells inside that are not its own" \
+        $area [expr { 100 * $area / $free }] [expr { $beside == "" ? "no tag SRAM" : $beside }] \
+        [$region getRegionType] $intruders]
+  }
+
+  check_scan $block 3
+  check_layers $block $settings M6 M6
+}
+
+# TOP
+proc expected_south_order { } {
+  set order {}
+  foreach channel { 0 1 2 3 4 5 6 7 } {
+    if { $channel == 4 } {
+      foreach lane { 0 1 2 3 } {
+        if { $lane == 2 } {
+          lappend order core_clk
+        }
+        lappend order "dmd_valid\[$lane\]" "dmd_ready\[$lane\]"
+        lappend order {*}[bus_bits dmd_addr [expr { 40 * $lane }] [expr { 40 * $lane + 39 }]]
+      }
+    }
+    lappend order "pf_valid\[$channel\]"
+    lappend order {*}[bus_bits pf_addr [expr { 40 * $channel }] [expr { 40 * $channel + 39 }]]
+    lappend order "pf_credit\[$channel\]"
+    lappend order {*}[bus_bits pf_occ [expr { 4 * $channel }] [expr { 4 * $channel + 3 }]]
+  }
+  return $order
+}
+
+proc check_top { block settings } {
+  set die [$block getDieArea]
+
+  # Pins
+  set south {}
+  set west {}
+  set elsewhere {}
+  foreach bterm [signal_bterms $block] {
+    set edge [pin_edge $bterm $die]
+    if { $edge == "south" } {
+      lappend south [list [[$bterm getBBox] xMin] [$bterm getName]]
+    } elseif { $edge == "west" } {
+      lappend west [$bterm getName]
+    } else {
+      lappend elsewhere "[$bterm getName] ($edge)"
+    }
+  }
+  set south_names [lmap pin [lsort -integer -index 0 $south] { lindex $pin 1 }]
+  set expected [expected_south_order]
+  set first_difference -1
+  for { set index 0 } { $index < max([llength $expected], [llength $south_names]) } { incr index } {
+    if { [lindex $expected $index] != [lindex $south_names $index] } {
+      set first_difference $index
+      break
+    }
+  }
+  check south_order [expr { $first_difference < 0 }] [expr { $first_difference < 0 ?
+    "[llength $south_names] pins west to east in the controller order" :
+    "pin $first_difference from the west is [lindex $south_names $first_difference], expected [lindex $expected $first_difference]" }]
+  set west_wrong {}
+  foreach name $west {
+    if { ![regexp {^(ring_|core_rst_n$|scan_)} $name] } {
+      lappend west_wrong $name
+    }
+  }
+  check west_pins [expr { ![llength $elsewhere] && ![llength $west_wrong] && [llength $west] == 148 }] \
+    "[llength $west] pins on the west edge (148 expected), misplaced: [lrange [concat $elsewhere $west_wrong] 0 4]"
+
+  # Slices and channels
+  set slices {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "pf_slice" } {
+      lappend slices $inst
+    }
+  }
+  set faults {}
+  set widest 0
+  set limit [setting $settings TOP_CHANNEL]
+  set strip [microns [$die yMax]]
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set strip [expr { min($strip, [microns [expr { [$box yMin] - [$die yMin] }]]) }]
+    if { [$inst getOrient] != "R0" } {
+      lappend faults "[$inst getName] is [$inst getOrient], its pins must face south"
+    }
+    set east_gap {}
+    set north_gap {}
+    foreach other $slices {
+      set other_box [$other getBBox]
+      set overlap_y [expr { min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin]) }]
+      set overlap_x [expr { min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin]) }]
+      if { $overlap_y > 0 && [$other_box xMin] >= [$box xMax] } {
+        lappend east_gap [microns [expr { [$other_box xMin] - [$box xMax] }]]
+      }
+      if { $overlap_x > 0 && [$other_box yMin] >= [$box yMax] } {
+        lappend north_gap [microns [expr { [$other_box yMin] - [$box yMax] }]]
+      }
+    }
+    foreach gap [list [lindex [lsort -real $east_gap] 0] [lindex [lsort -real $north_gap] 0]] {
+      if { $gap != "" } {
+        set widest [expr { max($widest, $gap) }]
+      }
+    }
+  }
+  check slices [expr { [llength $slices] == 8 && ![llength $faults] }] \
+    [expr { [llength $faults] ? $faults : "[llength $slices] slices, pins facing south" }]
+  check channels [expr { $widest > 0 && $widest <= $limit }] \
+    [format "widest channel between slices %.3f um (limit %s um)" $widest $limit]
+  check south_strip [expr { $strip >= [setting $settings TOP_STRIP_HEIGHT] - 1 }] \
+    [format "lowest slice %.2f um above the south edge (strip %s um)" $strip [setting $settings TOP_STRIP_HEIGHT]]
+
+  check_scan $block 27
+  check_layers $block $settings M7 M9
+}
+
+# RUN
+# Anything that cannot be read or computed ends the check with a failure.
+if { [catch {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+  set block [ord::get_db_block]
+  if { $block == "NULL" || [$block getName] != $::env(LEVEL) } {
+    error "$::env(DEF) holds no design $::env(LEVEL)"
+  }
+  set settings [read_settings $::env(CONFIG)]
+  puts "Floorplan check of $::env(LEVEL) in $::env(DEF)"
+  switch $::env(LEVEL) {
+    pf_slice { check_slice $block $settings }
+    oxlip_pf { check_top $block $settings }
+    default { error "unknown level $::env(LEVEL)" }
+  }
+} error] } {
+  report FAIL unreadable $error
+  puts [join [lrange [split $::errorInfo "\n"] 0 6] "\n"]
+}
+puts "[expr { $failures ? "FAILED" : "PASSED" }]: $failures failures"
+exit [expr { $failures ? 1 : 0 }]
