@@ -1,0 +1,157 @@
+Top floorplan and placement
+===========================
+
+The top was floorplanned and placed from the synthesized netlist of commit ``f846ce3`` (27,046 cells,
+6,096 registers, eight ``pf_slice`` black boxes) with the functional constraints, at the slow corner, on four
+threads. The slices enter as macros through the abstract and timing model of the placed slice
+(``runs/floorplan_slice.rst``):
+
+.. code-block:: sh
+
+   make place-top check-floorplan-top
+
+The floorplan took 16 s and placement 100 s, 84 s of it in global placement.
+
+Floorplan
+---------
+
+The die is sized from the slice (``flow/scripts/top_size.tcl``): a strip of 45 um along the south edge, two
+rows of four slices above it, a west column of 40 um, one row height of margin in the north, and twice as
+wide as tall. Slice origins step on a grid of 0.432 um across and 2.16 um up, so every copy keeps its pins
+on the top's tracks; rounding the pitch down keeps the channels within 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - this run
+   * - die (um)
+     - 570 x 285
+     - 552.96 x 276.48
+   * - slice (um)
+     - 122 x 112 core
+     - 110.214 x 109.080
+   * - channels between slices / rows (um)
+     - 12 at most
+     - 11.61 / 11.88
+   * - south strip (um)
+     - 45
+     - 45.36
+   * - west column (um)
+     - 40
+     - 40.18
+   * - east of the slices (um)
+     - 
+     - 37.10
+   * - placed utilization (cells, taps, slices)
+     - 
+     - 67.8%
+
+With the measured slice, the two-to-one outline leaves a column of 37 um east of the slices, which only
+the placer uses. South pins follow the controller order: channel groups 0 to 3, demand lanes 0 and 1,
+``core_clk``, lanes 2 and 3, channel groups 4 to 7, 21 M5 tracks apart (537 pins). Ring, ring clock, resets
+and scan are on the west edge on M4 (148 pins). The grid has rails on M1 and M2, M5 and M6 straps in the
+strip and column, M7 straps over the whole die joined to each slice's M6 pins, and M8 and M9 above, with
+the via cut pitches above M6 that the kit needs. Regions place ``dmd_ingress`` and ``cand_steer`` over the
+demand pins in the middle of the strip, each ``chan_port`` over its own pins, and ``ring_head`` in the west
+column. The scan swap replaced 6,219 flops and kept 5 synchronizer first stages.
+
+Placed timing
+-------------
+
+Worst slack is -445.3 ps, TNS -164,092 ps, far outside the 5% target. Three structures cause it, each a
+long wire that one cycle must cross. No timing repair runs in this stage, and none would close these:
+each path is 300 to 400 um of buffered wire before any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slack (ps)
+     - arrival (ps)
+     - stages
+     - start
+     - end
+   * - core_clk
+     - -445.3
+     - 1380.9
+     - 20
+     - ``u_core_reset_sync.stage2_q``
+     - ``u_ring_head.drop_q[0][5]``
+   * - core_clk
+     - -312.8
+     - 1249.4
+     - 15
+     - ``u_chan_port4.outstanding[5]``
+     - ``u_ring_head.u_node.rdata_q[5]``
+   * - core_clk
+     - -291.9
+     - 1231.4
+     - 23
+     - ``u_ring_head.limit_q[4][1]``
+     - ``u_chan_port4.outstanding[5]``
+   * - path delay (ring to core, 1 ns bound)
+     - -288.8
+     - 1246.6
+     - 15
+     - ``u_ring_head.u_node.held_index_q[1]``
+     - ``u_chan_port5.credit_error``
+   * - core_clk
+     - -212.5
+     - 1068.8
+     - 16
+     - ``u_dmd_ingress.launch_first[0]``
+     - ``u_slice7/dmd_first[0]``
+   * - core_clk
+     - -203.8
+     - 1077.7
+     - 15
+     - ``u_dmd_ingress`` launch register
+     - ``u_slice0/dmd_addr[135]``
+
+The second and later rows were found in a scratch session on the placed database, with the rows above them
+cut out by false paths for the diagnosis only.
+
+- Core reset fan-out. The synchronized core reset goes from ``u_core_reset_sync`` straight to every core
+  register of the top, from the west column to the east end. Its first 700 ps are wire and buffers. The
+  RTL should register the synchronized reset once more in each unit (``ring_head``, ``dmd_ingress``,
+  ``cand_steer``, each ``chan_port``), as it already does for each slice.
+- Register block against the ports. ``ring_head`` in the west column holds the channel limit and mark
+  registers and the read multiplexer, so ``limit_q`` reaches a port's issue logic, and a port's
+  ``outstanding`` count reaches ``rdata_q``, over up to 400 um. The RTL should keep each channel's
+  configuration and status registers in its ``chan_port`` and register the read data there, or give the
+  register read a second cycle.
+- Ring to core bound. The ring node's held index is decoded in the core domain under a 1 ns
+  ``set_max_delay``; the decode reaches ``chan_port`` write enables across the die. Capturing the held
+  index and data in core registers when the synchronized request rises would bound it locally; a wider bound
+  would need its own written reason in the SDC.
+- Demand launch. The D2 launch registers in the middle of the strip drive all eight slices; the far slices
+  (0, 3, 4 and 7) see 700 ps of wire against the top's 650 ps share of the port. One copy of the launch
+  registers per pair of slices, placed beside them, would leave the latency unchanged.
+
+The RUDY view (``build/pnr/oxlip_pf_rudy.png``) is highest over ``cand_steer`` in the middle of the strip
+and along the channel between the rows; the placed picture is ``build/pnr/oxlip_pf_placed.png``.
+
+Floorplan check
+---------------
+
+``make check-floorplan-top`` passed on the placed DEF: 537 south pins in the controller order, 148 west
+pins, eight slices facing south, widest channel 11.88 um, strip 45.36 um, 6,219 scan flops, layers to M7
+for signals and M9 for supply. A copy of the placed DEF with ``pf_valid[0]`` and ``pf_valid[1]``
+exchanged (``build/pnr/bad/oxlip_pf_swapped.def``) failed it with exit code 1:
+
+.. code-block:: text
+
+   FAIL south_order            pin 0 from the west is pf_valid[1], expected pf_valid[0]
+
+Waived and not checked
+----------------------
+
+- ``scan_out[0]`` to ``scan_out[23]`` are unconstrained, because the slices' chains are not stitched and
+  the slice model has no arc to its scan outputs. They are waived by ``UNCONSTRAINED_WAIVED`` in
+  ``flow/oxlip_pf/config.mk`` until then; the stage fails on any other unconstrained endpoint.
+- The top's SDC derates the SRAM cells, which this level does not hold. The flow reads the SRAM views so
+  that the derate matches as in sign-off; without them the stage stopped on STA-0354.
+- Chain counts, global route, hold, IR drop and the clock tree were not run.
+- Slice timing comes from a model of the placed slice and is an estimate.
