@@ -43,7 +43,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def $(PNR_DIR)/oxlip_pf_placed.png
 
 # SLICE
-STAMP_FILES_slice-floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/pnr.mk flow/pf_slice/config.mk \
+STAMP_FILES_slice-floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/pnr.mk flow/flow.mk flow/pf_slice/config.mk \
   flow/scripts/slice_size.tcl flow/scripts/slice_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_macros.tcl \
   flow/scripts/slice_keepouts.tcl flow/scripts/slice_pdn.tcl flow/scripts/floorplan_done.tcl
 $(call content_stamp,slice-floorplan): $(SLICE_NETLIST) $(SLICE_SDC)
@@ -68,7 +68,7 @@ $(SLICE_RESULTS)/pf_slice.lef: $(SLICE_RESULTS)/3_place.def
 	$(SLICE_FLOW) ABSTRACT_SOURCE=3_place do-generate_abstract
 
 # TOP
-STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/oxlip_pf/config.mk \
+STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/flow.mk flow/oxlip_pf/config.mk \
   flow/scripts/top_size.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_pdn.tcl flow/scripts/floorplan_done.tcl
 $(call content_stamp,top-floorplan): $(TOP_NETLIST) $(TOP_SDC)

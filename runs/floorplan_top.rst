@@ -110,7 +110,8 @@ each path is 300 to 400 um of buffered wire before any logic.
      - ``u_dmd_ingress`` launch register
      - ``u_slice0/dmd_addr[135]``
 
-The second and later rows were found in a scratch session on the placed database, with the rows above them
+Repair of slew and capacitance in placement added about 15,700 buffers, most of them on these wires, so
+the placed top holds 42,790 cells (10.6% SLVT). The second and later rows were found in a scratch session on the placed database, with the rows above them
 cut out by false paths for the diagnosis only.
 
 - Core reset fan-out. The synchronized core reset goes from ``u_core_reset_sync`` straight to every core
