@@ -45,8 +45,38 @@ mutants:
 -include tools/pnr.mk
 -include flow/flow.mk
 
+# EARLY SIGN-OFF
+# Constraints and taps before routing: the slice on its placed DEF, the top on its synthesized netlist.
+.PHONY: early early-slice early-top
+early: early-slice early-top
+early-slice: $(SLICE_RESULTS)/3_place.def
+	signoff run signoff/pf_slice.toml --early $< --out $(BUILD)/signoff/early-pf_slice
+early-top: $(BUILD)/synth/oxlip_pf/oxlip_pf.v
+	signoff run signoff/oxlip_pf.toml --early $< --out $(BUILD)/signoff/early-oxlip_pf
+
+# FLOORPLAN CHECK ON A BAD INPUT
+# A copy of the placed slice with dmd_valid[0] moved to the north edge must fail the floorplan check.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(SLICE_RESULTS)/3_place.def
+	@mkdir -p $(BUILD)/ci
+	awk '/^ *- dmd_valid\[0\] \+ NET/ { moving = 1 } \
+	  moving && /FIXED/ { sub(/FIXED \( [0-9]+ [0-9]+ \) N/, "FIXED ( 29100 108930 ) S"); moving = 0 } { print }' \
+	  $< > $(BUILD)/ci/pf_slice_pin_north.def
+	! cmp -s $< $(BUILD)/ci/pf_slice_pin_north.def
+	if $(MAKE) --no-print-directory check-floorplan-slice-def \
+	  FLOORPLAN_DEF=$(BUILD)/ci/pf_slice_pin_north.def > $(BUILD)/ci/check_bad.log 2>&1; then \
+	  echo "the floorplan check passed a pin on the north edge"; exit 1; fi
+	grep -E 'FAIL +south_pins' $(BUILD)/ci/check_bad.log
+
+.PHONY: check-floorplan-slice-def
+check-floorplan-slice-def:
+	LEVEL=pf_slice DEF=$(FLOORPLAN_DEF) CONFIG=flow/pf_slice/config.mk LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= model four-state test-top test-slice
+CI_STEPS ?= model four-state test-top test-slice synth-slice eqcheck-slice place-slice check-floorplan-slice \
+  check-floorplan-bad synth-top early-slice early-top
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
