@@ -36,13 +36,19 @@ module cand_steer
   logic [STAGE_LANES-1:0] stage_pop;
 
   // Each entry has its own clock gate, opened only to write it, so the storage needs no data
-  // multiplexers. The head is read through the read pointer.
+  // multiplexers. The head is read through the read pointer. Each lane and each channel below
+  // registers the unit's reset once more, so no reset net spans the unit.
   for (genvar s = 0; s < STAGE_LANES; s++) begin : g_stage
     candidate_t                  entries [STAGE_DEPTH];
     logic [STAGE_COUNT_BITS-1:0] count_q;
     logic [STAGE_COUNT_BITS-1:0] read_q;
     logic [STAGE_COUNT_BITS-1:0] write_q;
     candidate_t                  incoming;
+    logic                        reset_n_q;
+
+    always_ff @(posedge clk) begin
+      reset_n_q <= rst_n;
+    end
 
     assign incoming.chan = cand_chan[3*s +: 3];
     assign incoming.line = cand_addr[LINE_BITS*s +: LINE_BITS];
@@ -67,7 +73,7 @@ module cand_steer
 
     // The slice sends only with a staging credit, so a push never meets a full FIFO.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         count_q <= '0;
         read_q <= '0;
         write_q <= '0;
@@ -158,6 +164,11 @@ module cand_steer
     logic [QUEUE_POINTER_BITS-1:0] write_q;
     logic [PORT_COUNT_BITS-1:0]  credit_q;
     logic                        send;
+    logic                        reset_n_q;
+
+    always_ff @(posedge clk) begin
+      reset_n_q <= rst_n;
+    end
 
     assign full = count_q == QUEUE_COUNT_BITS'(CHAN_QUEUE_DEPTH);
     assign room_two = count_q <= QUEUE_COUNT_BITS'(CHAN_QUEUE_DEPTH - 2);
@@ -178,7 +189,7 @@ module cand_steer
     assign last_below = prefix_or(last_hot);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         mask_q <= '0;
       end else if (take_one) begin
         mask_q <= last_below & ~last_hot;
@@ -222,7 +233,7 @@ module cand_steer
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         count_q <= '0;
         read_q <= '0;
         write_q <= '0;
@@ -240,6 +251,12 @@ module cand_steer
   end
 
   // POPS AND DROP COUNTS
+  logic output_reset_n_q;
+
+  always_ff @(posedge clk) begin
+    output_reset_n_q <= rst_n;
+  end
+
   always_comb begin
     stage_pop = '0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -248,7 +265,7 @@ module cand_steer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_reset_n_q) begin
       cand_credit <= '0;
       drop_count <= '0;
     end else begin

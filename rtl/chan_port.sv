@@ -21,12 +21,19 @@ module chan_port
 
   localparam int BUFFER_COUNT_BITS = $clog2(PORT_BUFFER_DEPTH + 1);
 
+  // RESET COPY
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // PIN REGISTERS
   logic       credit_q;
   logic [3:0] occ_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       credit_q <= 1'b0;
       occ_q <= '0;
     end else begin
@@ -68,7 +75,7 @@ module chan_port
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       count_q <= '0;
     end else begin
       count_q <= count_q + BUFFER_COUNT_BITS'(write) - BUFFER_COUNT_BITS'(pop);
@@ -77,7 +84,7 @@ module chan_port
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       pf_valid <= 1'b0;
     end else begin
       pf_valid <= issue;
@@ -96,7 +103,7 @@ module chan_port
   // A return with nothing outstanding sets the error even when an issue happens in the same
   // cycle, and a set wins over a clear written in that cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       outstanding <= '0;
       credit_error <= 1'b0;
     end else begin

@@ -22,6 +22,16 @@ module dmd_ingress
     line_t                line;
   } demand_t;
 
+  // RESET COPIES
+  // The pool levels hold most of the reset loads, so they get a copy of their own.
+  logic lane_reset_n_q;
+  logic pool_reset_n_q;
+
+  always_ff @(posedge clk) begin
+    lane_reset_n_q <= rst_n;
+    pool_reset_n_q <= rst_n;
+  end
+
   // PIN HASH
   demand_t pin_demand [LANES];
 
@@ -56,7 +66,7 @@ module dmd_ingress
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (!rst_n) begin
+      if (!lane_reset_n_q) begin
         read_q[l] <= 1'b0;
         write_q[l] <= 1'b0;
         head_valid_q[l] <= 1'b0;
@@ -105,7 +115,7 @@ module dmd_ingress
   // update needs only the demand count per pool.
   always_ff @(posedge clk) begin
     for (int p = 0; p < POOLS; p++) begin
-      if (!rst_n) begin
+      if (!pool_reset_n_q) begin
         level_q[p] <= '0;
       end else begin
         level_q[p] <= pool_update(level_q[p], pool_demands[p], credit_q[p]);
@@ -114,7 +124,7 @@ module dmd_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pool_reset_n_q) begin
       credit_q <= '0;
     end else begin
       credit_q <= slice_credit;
@@ -184,7 +194,7 @@ module dmd_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_reset_n_q) begin
       first_q <= '0;
     end else if (!head_valid_q[first_q] || grant[first_q]) begin
       first_q <= next_first;
@@ -193,7 +203,7 @@ module dmd_ingress
 
   // LAUNCH
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_reset_n_q) begin
       launch_valid <= '0;
       launch_first <= '0;
     end else begin

@@ -37,14 +37,22 @@ module oxlip_pf
 );
 
   localparam int DROP_BITS = $clog2(2 * SLICES + 1);
+  localparam int COLUMNS = SLICES / 2;                 // slices i and i+4 share a column
 
   // RESETS
-  // Both raw resets enter as data, so the synchronizers need no reset of their own. Each slice
-  // gets its own register after the synchronizer and leaves reset one cycle after the top.
-  logic              core_reset_n;
-  logic              ring_reset_n;
-  logic [SLICES-1:0] slice_core_rst_n;
-  logic [SLICES-1:0] slice_ring_rst_n;
+  // Both raw resets enter as data, so the synchronizers need no reset of their own. The synchronized core
+  // reset is registered once per unit and per slice column here, and once more inside the unit or at the
+  // slice pins, so no reset net crosses the die in one cycle. Every top unit leaves reset two cycles after
+  // the synchronizer and every slice one cycle after that, behind its own port register.
+  logic                core_reset_n;
+  logic                ring_reset_n;
+  logic                head_reset_n;
+  logic                ingress_reset_n;
+  logic                steer_reset_n;
+  logic [CHANNELS-1:0] port_reset_n;
+  logic [COLUMNS-1:0]  column_reset_n;
+  logic [SLICES-1:0]   slice_core_rst_n;
+  logic [SLICES-1:0]   slice_ring_rst_n;
 
   pf_sync2 u_core_reset_sync (
     .clk      (core_clk),
@@ -61,7 +69,17 @@ module oxlip_pf
   );
 
   always_ff @(posedge core_clk) begin
-    slice_core_rst_n <= {SLICES{core_reset_n}};
+    head_reset_n <= core_reset_n;
+    ingress_reset_n <= core_reset_n;
+    steer_reset_n <= core_reset_n;
+    port_reset_n <= {CHANNELS{core_reset_n}};
+    column_reset_n <= {COLUMNS{core_reset_n}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_core_rst_n[s] <= column_reset_n[s % COLUMNS];
+    end
   end
 
   always_ff @(posedge ring_clk) begin
@@ -76,7 +94,7 @@ module oxlip_pf
 
   dmd_ingress u_dmd_ingress (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (ingress_reset_n),
     .dmd_valid    (dmd_valid),
     .dmd_ready    (dmd_ready),
     .dmd_addr     (dmd_addr),
@@ -358,7 +376,7 @@ module oxlip_pf
 
   cand_steer u_cand_steer (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (steer_reset_n),
     .scan_en     (scan_en),
     .cand_valid  (cand_valid),
     .cand_addr   (cand_addr),
@@ -380,7 +398,7 @@ module oxlip_pf
 
   chan_port u_chan_port0 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[0]),
     .in_valid     (port_valid[0]),
     .in_addr      (port_addr[39:0]),
     .in_credit    (port_credit[0]),
@@ -398,7 +416,7 @@ module oxlip_pf
 
   chan_port u_chan_port1 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[1]),
     .in_valid     (port_valid[1]),
     .in_addr      (port_addr[79:40]),
     .in_credit    (port_credit[1]),
@@ -416,7 +434,7 @@ module oxlip_pf
 
   chan_port u_chan_port2 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[2]),
     .in_valid     (port_valid[2]),
     .in_addr      (port_addr[119:80]),
     .in_credit    (port_credit[2]),
@@ -434,7 +452,7 @@ module oxlip_pf
 
   chan_port u_chan_port3 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[3]),
     .in_valid     (port_valid[3]),
     .in_addr      (port_addr[159:120]),
     .in_credit    (port_credit[3]),
@@ -452,7 +470,7 @@ module oxlip_pf
 
   chan_port u_chan_port4 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[4]),
     .in_valid     (port_valid[4]),
     .in_addr      (port_addr[199:160]),
     .in_credit    (port_credit[4]),
@@ -470,7 +488,7 @@ module oxlip_pf
 
   chan_port u_chan_port5 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[5]),
     .in_valid     (port_valid[5]),
     .in_addr      (port_addr[239:200]),
     .in_credit    (port_credit[5]),
@@ -488,7 +506,7 @@ module oxlip_pf
 
   chan_port u_chan_port6 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[6]),
     .in_valid     (port_valid[6]),
     .in_addr      (port_addr[279:240]),
     .in_credit    (port_credit[6]),
@@ -506,7 +524,7 @@ module oxlip_pf
 
   chan_port u_chan_port7 (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (port_reset_n[7]),
     .in_valid     (port_valid[7]),
     .in_addr      (port_addr[319:280]),
     .in_credit    (port_credit[7]),
@@ -527,7 +545,7 @@ module oxlip_pf
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_reset_n),
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (head_reset_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_write    (ring_in_write),
     .ring_in_ack      (ring_in_ack),

@@ -85,6 +85,13 @@ module ring_head
     end
   end
 
+  // CORE RESET COPY
+  logic core_reset_n_q;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n_q <= core_rst_n;
+  end
+
   // NODE 8
   logic                      reg_access;
   logic                      reg_write;
@@ -99,7 +106,7 @@ module ring_head
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_reset_n_q),
     .node_id    (4'(TOP_NODE)),
     .in_valid   (in_valid_q),
     .in_write   (in_write_q),
@@ -129,7 +136,7 @@ module ring_head
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!core_rst_n) begin
+      if (!core_reset_n_q) begin
         limit_q[c] <= '0;
         low_q[c] <= 4'd8;
         high_q[c] <= 4'd12;
