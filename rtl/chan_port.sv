@@ -1,7 +1,9 @@
-// Prefetch port of one channel: credited buffer, outstanding limit and occupancy throttle.
+// Prefetch port of one channel: credited buffer, outstanding limit, occupancy throttle and its registers.
 module chan_port
   import pf_pkg::*;
-(
+#(
+  parameter int CHANNEL = 0
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       in_valid,          // from the channel queue, only with a buffer credit
@@ -9,10 +11,12 @@ module chan_port
   output logic       in_credit,
   input  logic       pf_credit,
   input  logic [3:0] pf_occ,
-  input  logic [5:0] limit,
-  input  logic [3:0] low_mark,
-  input  logic [3:0] high_mark,
-  input  logic       error_clear,
+  input  logic       write_config,      // registered write bus from the ring head
+  input  logic       write_clear,
+  input  logic [2:0] write_channel,
+  input  logic [5:0] write_limit,
+  input  logic [3:0] write_low_mark,
+  input  logic [3:0] write_high_mark,
   output logic       pf_valid,
   output line_t      pf_addr,
   output logic [5:0] outstanding,
@@ -42,6 +46,26 @@ module chan_port
     end
   end
 
+  // CHANNEL CONFIGURATION
+  logic       selected;
+  logic [5:0] limit_q;
+  logic [3:0] low_mark_q;
+  logic [3:0] high_mark_q;
+
+  assign selected = write_channel == 3'(CHANNEL);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      limit_q <= '0;
+      low_mark_q <= 4'd8;
+      high_mark_q <= 4'd12;
+    end else if (write_config && selected) begin
+      limit_q <= write_limit;
+      low_mark_q <= write_low_mark;
+      high_mark_q <= write_high_mark;
+    end
+  end
+
   // ISSUE RULE
   logic [BUFFER_COUNT_BITS-1:0] count_q;
   logic                         buffered;
@@ -50,8 +74,8 @@ module chan_port
   logic                         credit_taken;
 
   assign buffered = count_q != '0;
-  assign throttle_open = occ_q < low_mark || (occ_q <= high_mark && !pf_valid);
-  assign issue = outstanding < limit && throttle_open && (buffered || in_valid);
+  assign throttle_open = occ_q < low_mark_q || (occ_q <= high_mark_q && !pf_valid);
+  assign issue = outstanding < limit_q && throttle_open && (buffered || in_valid);
   assign credit_taken = credit_q && outstanding != '0;
 
   // BUFFER
@@ -110,7 +134,7 @@ module chan_port
       outstanding <= outstanding + 6'(issue) - 6'(credit_taken);
       if (credit_q && outstanding == '0) begin
         credit_error <= 1'b1;
-      end else if (error_clear) begin
+      end else if (write_clear && selected) begin
         credit_error <= 1'b0;
       end
     end

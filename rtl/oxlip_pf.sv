@@ -388,156 +388,225 @@ module oxlip_pf
     .drop_count  (drop_count)
   );
 
+  // CHANNEL REGISTER BUS
+  // The ring head is in the west column and the east ports are up to 550 um away, so writes and status
+  // pass one relay register here on their way, which the placer puts between the two. Writes take one
+  // relay per half of the strip.
+  logic                          head_config;
+  logic                          head_clear;
+  logic [2:0]                    head_channel;
+  logic [5:0]                    head_limit;
+  logic [3:0]                    head_low_mark;
+  logic [3:0]                    head_high_mark;
+  logic [1:0]                    relay_config;         // [0] channels 0 to 3, [1] channels 4 to 7
+  logic [1:0]                    relay_clear;
+  logic [1:0][2:0]               relay_channel;
+  logic [1:0][5:0]               relay_limit;
+  logic [1:0][3:0]               relay_low_mark;
+  logic [1:0][3:0]               relay_high_mark;
+  logic [CHANNELS*6-1:0]         chan_outstanding;
+  logic [CHANNELS-1:0]           chan_error;
+  logic [CHANNELS*6-1:0]         relay_outstanding;
+  logic [CHANNELS-1:0]           relay_error;
+  logic [CHANNELS*DROP_BITS-1:0] relay_drop_count;
+
+  always_ff @(posedge core_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (!head_reset_n) begin
+        relay_config[half] <= 1'b0;
+        relay_clear[half] <= 1'b0;
+      end else begin
+        relay_config[half] <= head_config;
+        relay_clear[half] <= head_clear;
+      end
+      relay_channel[half] <= head_channel;
+      relay_limit[half] <= head_limit;
+      relay_low_mark[half] <= head_low_mark;
+      relay_high_mark[half] <= head_high_mark;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    relay_outstanding <= chan_outstanding;
+    relay_error <= chan_error;
+    relay_drop_count <= drop_count;
+  end
+
   // CHANNEL PORTS
-  logic [CHANNELS*6-1:0] chan_limit;
-  logic [CHANNELS*4-1:0] chan_low_mark;
-  logic [CHANNELS*4-1:0] chan_high_mark;
-  logic [CHANNELS-1:0]   chan_error_clear;
-  logic [CHANNELS*6-1:0] chan_outstanding;
-  logic [CHANNELS-1:0]   chan_error;
-
-  chan_port u_chan_port0 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[0]),
-    .in_valid     (port_valid[0]),
-    .in_addr      (port_addr[39:0]),
-    .in_credit    (port_credit[0]),
-    .pf_credit    (pf_credit[0]),
-    .pf_occ       (pf_occ[3:0]),
-    .limit        (chan_limit[5:0]),
-    .low_mark     (chan_low_mark[3:0]),
-    .high_mark    (chan_high_mark[3:0]),
-    .error_clear  (chan_error_clear[0]),
-    .pf_valid     (pf_valid[0]),
-    .pf_addr      (pf_addr[39:0]),
-    .outstanding  (chan_outstanding[5:0]),
-    .credit_error (chan_error[0])
+  chan_port #(
+    .CHANNEL (0)
+  ) u_chan_port0 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[0]),
+    .in_valid        (port_valid[0]),
+    .in_addr         (port_addr[39:0]),
+    .in_credit       (port_credit[0]),
+    .pf_credit       (pf_credit[0]),
+    .pf_occ          (pf_occ[3:0]),
+    .write_config    (relay_config[0]),
+    .write_clear     (relay_clear[0]),
+    .write_channel   (relay_channel[0]),
+    .write_limit     (relay_limit[0]),
+    .write_low_mark  (relay_low_mark[0]),
+    .write_high_mark (relay_high_mark[0]),
+    .pf_valid        (pf_valid[0]),
+    .pf_addr         (pf_addr[39:0]),
+    .outstanding     (chan_outstanding[5:0]),
+    .credit_error    (chan_error[0])
   );
 
-  chan_port u_chan_port1 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[1]),
-    .in_valid     (port_valid[1]),
-    .in_addr      (port_addr[79:40]),
-    .in_credit    (port_credit[1]),
-    .pf_credit    (pf_credit[1]),
-    .pf_occ       (pf_occ[7:4]),
-    .limit        (chan_limit[11:6]),
-    .low_mark     (chan_low_mark[7:4]),
-    .high_mark    (chan_high_mark[7:4]),
-    .error_clear  (chan_error_clear[1]),
-    .pf_valid     (pf_valid[1]),
-    .pf_addr      (pf_addr[79:40]),
-    .outstanding  (chan_outstanding[11:6]),
-    .credit_error (chan_error[1])
+  chan_port #(
+    .CHANNEL (1)
+  ) u_chan_port1 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[1]),
+    .in_valid        (port_valid[1]),
+    .in_addr         (port_addr[79:40]),
+    .in_credit       (port_credit[1]),
+    .pf_credit       (pf_credit[1]),
+    .pf_occ          (pf_occ[7:4]),
+    .write_config    (relay_config[0]),
+    .write_clear     (relay_clear[0]),
+    .write_channel   (relay_channel[0]),
+    .write_limit     (relay_limit[0]),
+    .write_low_mark  (relay_low_mark[0]),
+    .write_high_mark (relay_high_mark[0]),
+    .pf_valid        (pf_valid[1]),
+    .pf_addr         (pf_addr[79:40]),
+    .outstanding     (chan_outstanding[11:6]),
+    .credit_error    (chan_error[1])
   );
 
-  chan_port u_chan_port2 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[2]),
-    .in_valid     (port_valid[2]),
-    .in_addr      (port_addr[119:80]),
-    .in_credit    (port_credit[2]),
-    .pf_credit    (pf_credit[2]),
-    .pf_occ       (pf_occ[11:8]),
-    .limit        (chan_limit[17:12]),
-    .low_mark     (chan_low_mark[11:8]),
-    .high_mark    (chan_high_mark[11:8]),
-    .error_clear  (chan_error_clear[2]),
-    .pf_valid     (pf_valid[2]),
-    .pf_addr      (pf_addr[119:80]),
-    .outstanding  (chan_outstanding[17:12]),
-    .credit_error (chan_error[2])
+  chan_port #(
+    .CHANNEL (2)
+  ) u_chan_port2 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[2]),
+    .in_valid        (port_valid[2]),
+    .in_addr         (port_addr[119:80]),
+    .in_credit       (port_credit[2]),
+    .pf_credit       (pf_credit[2]),
+    .pf_occ          (pf_occ[11:8]),
+    .write_config    (relay_config[0]),
+    .write_clear     (relay_clear[0]),
+    .write_channel   (relay_channel[0]),
+    .write_limit     (relay_limit[0]),
+    .write_low_mark  (relay_low_mark[0]),
+    .write_high_mark (relay_high_mark[0]),
+    .pf_valid        (pf_valid[2]),
+    .pf_addr         (pf_addr[119:80]),
+    .outstanding     (chan_outstanding[17:12]),
+    .credit_error    (chan_error[2])
   );
 
-  chan_port u_chan_port3 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[3]),
-    .in_valid     (port_valid[3]),
-    .in_addr      (port_addr[159:120]),
-    .in_credit    (port_credit[3]),
-    .pf_credit    (pf_credit[3]),
-    .pf_occ       (pf_occ[15:12]),
-    .limit        (chan_limit[23:18]),
-    .low_mark     (chan_low_mark[15:12]),
-    .high_mark    (chan_high_mark[15:12]),
-    .error_clear  (chan_error_clear[3]),
-    .pf_valid     (pf_valid[3]),
-    .pf_addr      (pf_addr[159:120]),
-    .outstanding  (chan_outstanding[23:18]),
-    .credit_error (chan_error[3])
+  chan_port #(
+    .CHANNEL (3)
+  ) u_chan_port3 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[3]),
+    .in_valid        (port_valid[3]),
+    .in_addr         (port_addr[159:120]),
+    .in_credit       (port_credit[3]),
+    .pf_credit       (pf_credit[3]),
+    .pf_occ          (pf_occ[15:12]),
+    .write_config    (relay_config[0]),
+    .write_clear     (relay_clear[0]),
+    .write_channel   (relay_channel[0]),
+    .write_limit     (relay_limit[0]),
+    .write_low_mark  (relay_low_mark[0]),
+    .write_high_mark (relay_high_mark[0]),
+    .pf_valid        (pf_valid[3]),
+    .pf_addr         (pf_addr[159:120]),
+    .outstanding     (chan_outstanding[23:18]),
+    .credit_error    (chan_error[3])
   );
 
-  chan_port u_chan_port4 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[4]),
-    .in_valid     (port_valid[4]),
-    .in_addr      (port_addr[199:160]),
-    .in_credit    (port_credit[4]),
-    .pf_credit    (pf_credit[4]),
-    .pf_occ       (pf_occ[19:16]),
-    .limit        (chan_limit[29:24]),
-    .low_mark     (chan_low_mark[19:16]),
-    .high_mark    (chan_high_mark[19:16]),
-    .error_clear  (chan_error_clear[4]),
-    .pf_valid     (pf_valid[4]),
-    .pf_addr      (pf_addr[199:160]),
-    .outstanding  (chan_outstanding[29:24]),
-    .credit_error (chan_error[4])
+  chan_port #(
+    .CHANNEL (4)
+  ) u_chan_port4 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[4]),
+    .in_valid        (port_valid[4]),
+    .in_addr         (port_addr[199:160]),
+    .in_credit       (port_credit[4]),
+    .pf_credit       (pf_credit[4]),
+    .pf_occ          (pf_occ[19:16]),
+    .write_config    (relay_config[1]),
+    .write_clear     (relay_clear[1]),
+    .write_channel   (relay_channel[1]),
+    .write_limit     (relay_limit[1]),
+    .write_low_mark  (relay_low_mark[1]),
+    .write_high_mark (relay_high_mark[1]),
+    .pf_valid        (pf_valid[4]),
+    .pf_addr         (pf_addr[199:160]),
+    .outstanding     (chan_outstanding[29:24]),
+    .credit_error    (chan_error[4])
   );
 
-  chan_port u_chan_port5 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[5]),
-    .in_valid     (port_valid[5]),
-    .in_addr      (port_addr[239:200]),
-    .in_credit    (port_credit[5]),
-    .pf_credit    (pf_credit[5]),
-    .pf_occ       (pf_occ[23:20]),
-    .limit        (chan_limit[35:30]),
-    .low_mark     (chan_low_mark[23:20]),
-    .high_mark    (chan_high_mark[23:20]),
-    .error_clear  (chan_error_clear[5]),
-    .pf_valid     (pf_valid[5]),
-    .pf_addr      (pf_addr[239:200]),
-    .outstanding  (chan_outstanding[35:30]),
-    .credit_error (chan_error[5])
+  chan_port #(
+    .CHANNEL (5)
+  ) u_chan_port5 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[5]),
+    .in_valid        (port_valid[5]),
+    .in_addr         (port_addr[239:200]),
+    .in_credit       (port_credit[5]),
+    .pf_credit       (pf_credit[5]),
+    .pf_occ          (pf_occ[23:20]),
+    .write_config    (relay_config[1]),
+    .write_clear     (relay_clear[1]),
+    .write_channel   (relay_channel[1]),
+    .write_limit     (relay_limit[1]),
+    .write_low_mark  (relay_low_mark[1]),
+    .write_high_mark (relay_high_mark[1]),
+    .pf_valid        (pf_valid[5]),
+    .pf_addr         (pf_addr[239:200]),
+    .outstanding     (chan_outstanding[35:30]),
+    .credit_error    (chan_error[5])
   );
 
-  chan_port u_chan_port6 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[6]),
-    .in_valid     (port_valid[6]),
-    .in_addr      (port_addr[279:240]),
-    .in_credit    (port_credit[6]),
-    .pf_credit    (pf_credit[6]),
-    .pf_occ       (pf_occ[27:24]),
-    .limit        (chan_limit[41:36]),
-    .low_mark     (chan_low_mark[27:24]),
-    .high_mark    (chan_high_mark[27:24]),
-    .error_clear  (chan_error_clear[6]),
-    .pf_valid     (pf_valid[6]),
-    .pf_addr      (pf_addr[279:240]),
-    .outstanding  (chan_outstanding[41:36]),
-    .credit_error (chan_error[6])
+  chan_port #(
+    .CHANNEL (6)
+  ) u_chan_port6 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[6]),
+    .in_valid        (port_valid[6]),
+    .in_addr         (port_addr[279:240]),
+    .in_credit       (port_credit[6]),
+    .pf_credit       (pf_credit[6]),
+    .pf_occ          (pf_occ[27:24]),
+    .write_config    (relay_config[1]),
+    .write_clear     (relay_clear[1]),
+    .write_channel   (relay_channel[1]),
+    .write_limit     (relay_limit[1]),
+    .write_low_mark  (relay_low_mark[1]),
+    .write_high_mark (relay_high_mark[1]),
+    .pf_valid        (pf_valid[6]),
+    .pf_addr         (pf_addr[279:240]),
+    .outstanding     (chan_outstanding[41:36]),
+    .credit_error    (chan_error[6])
   );
 
-  chan_port u_chan_port7 (
-    .clk          (core_clk),
-    .rst_n        (port_reset_n[7]),
-    .in_valid     (port_valid[7]),
-    .in_addr      (port_addr[319:280]),
-    .in_credit    (port_credit[7]),
-    .pf_credit    (pf_credit[7]),
-    .pf_occ       (pf_occ[31:28]),
-    .limit        (chan_limit[47:42]),
-    .low_mark     (chan_low_mark[31:28]),
-    .high_mark    (chan_high_mark[31:28]),
-    .error_clear  (chan_error_clear[7]),
-    .pf_valid     (pf_valid[7]),
-    .pf_addr      (pf_addr[319:280]),
-    .outstanding  (chan_outstanding[47:42]),
-    .credit_error (chan_error[7])
+  chan_port #(
+    .CHANNEL (7)
+  ) u_chan_port7 (
+    .clk             (core_clk),
+    .rst_n           (port_reset_n[7]),
+    .in_valid        (port_valid[7]),
+    .in_addr         (port_addr[319:280]),
+    .in_credit       (port_credit[7]),
+    .pf_credit       (pf_credit[7]),
+    .pf_occ          (pf_occ[31:28]),
+    .write_config    (relay_config[1]),
+    .write_clear     (relay_clear[1]),
+    .write_channel   (relay_channel[1]),
+    .write_limit     (relay_limit[1]),
+    .write_low_mark  (relay_low_mark[1]),
+    .write_high_mark (relay_high_mark[1]),
+    .pf_valid        (pf_valid[7]),
+    .pf_addr         (pf_addr[319:280]),
+    .outstanding     (chan_outstanding[47:42]),
+    .credit_error    (chan_error[7])
   );
 
   // RING HEAD
@@ -570,13 +639,15 @@ module oxlip_pf
     .chain_in_error   (chain_error[SLICES]),
     .chain_in_addr    (chain_addr[SLICES]),
     .chain_in_data    (chain_data[SLICES]),
-    .chan_limit       (chan_limit),
-    .chan_low_mark    (chan_low_mark),
-    .chan_high_mark   (chan_high_mark),
-    .chan_error_clear (chan_error_clear),
-    .chan_outstanding (chan_outstanding),
-    .chan_error       (chan_error),
-    .chan_drop_count  (drop_count)
+    .write_config     (head_config),
+    .write_clear      (head_clear),
+    .write_channel    (head_channel),
+    .write_limit      (head_limit),
+    .write_low_mark   (head_low_mark),
+    .write_high_mark  (head_high_mark),
+    .chan_outstanding (relay_outstanding),
+    .chan_error       (relay_error),
+    .chan_drop_count  (relay_drop_count)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Ring entry and exit of the block, with node 8 and the channel registers behind it.
+// Ring entry and exit of the block, with node 8, the write bus to the channel ports and their read copies.
 module ring_head
   import pf_pkg::*;
 #(
@@ -35,11 +35,13 @@ module ring_head
   input  logic [RING_ADDR_BITS-1:0]     chain_in_addr,
   input  logic [RING_DATA_BITS-1:0]     chain_in_data,
 
-  output logic [CHANNELS*6-1:0]         chan_limit,
-  output logic [CHANNELS*4-1:0]         chan_low_mark,
-  output logic [CHANNELS*4-1:0]         chan_high_mark,
-  output logic [CHANNELS-1:0]           chan_error_clear,
-  input  logic [CHANNELS*6-1:0]         chan_outstanding,
+  output logic                          write_config,       // registered channel register writes
+  output logic                          write_clear,
+  output logic [2:0]                    write_channel,
+  output logic [5:0]                    write_limit,
+  output logic [3:0]                    write_low_mark,
+  output logic [3:0]                    write_high_mark,
+  input  logic [CHANNELS*6-1:0]         chan_outstanding,   // registered status, a cycle or two old
   input  logic [CHANNELS-1:0]           chan_error,
   input  logic [CHANNELS*DROP_BITS-1:0] chan_drop_count
 );
@@ -128,11 +130,40 @@ module ring_head
     .reg_error  (reg_error)
   );
 
-  // CHANNEL REGISTERS
-  logic [5:0]                limit_q [CHANNELS];
-  logic [3:0]                low_q   [CHANNELS];
-  logic [3:0]                high_q  [CHANNELS];
-  logic [RING_DATA_BITS-1:0] drop_q  [CHANNELS];
+  // WRITE BUS
+  // Writes leave here one cycle after the access, from registers, so the held ring fields reach no
+  // channel port. Each port keeps its own configuration and error bit and applies the bus when it
+  // names its channel. Writes to the read-only CHAN_STAT and CHAN_DROP fields are ignored without an error.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n_q) begin
+      write_config <= 1'b0;
+      write_clear <= 1'b0;
+    end else begin
+      write_config <= reg_access && reg_write && reg_index < STAT_BASE;
+      write_clear <= reg_access && reg_write && reg_index >= STAT_BASE && reg_index < DROP_BASE &&
+                     reg_wdata[8];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reg_access) begin
+      write_channel <= reg_index[2:0];
+      write_limit <= reg_wdata[5:0];
+      write_low_mark <= reg_wdata[11:8];
+      write_high_mark <= reg_wdata[15:12];
+    end
+  end
+
+  // READ COPIES
+  // Reads are answered from registers beside the node. The configuration is a second copy written
+  // from the same bus, and the status and drop counts arrive registered from the ports and the
+  // steering, so CHAN_STAT shows the port as it was two to four cycles earlier.
+  logic [5:0]                limit_q       [CHANNELS];
+  logic [3:0]                low_q         [CHANNELS];
+  logic [3:0]                high_q        [CHANNELS];
+  logic [5:0]                outstanding_q [CHANNELS];
+  logic [CHANNELS-1:0]       error_q;
+  logic [RING_DATA_BITS-1:0] drop_q        [CHANNELS];
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -142,27 +173,24 @@ module ring_head
         high_q[c] <= 4'd12;
         drop_q[c] <= '0;
       end else begin
-        if (reg_access && reg_write && reg_index == 5'(c)) begin
-          limit_q[c] <= reg_wdata[5:0];
-          low_q[c] <= reg_wdata[11:8];
-          high_q[c] <= reg_wdata[15:12];
+        if (write_config && write_channel == 3'(c)) begin
+          limit_q[c] <= write_limit;
+          low_q[c] <= write_low_mark;
+          high_q[c] <= write_high_mark;
         end
         drop_q[c] <= drop_q[c] + RING_DATA_BITS'(chan_drop_count[DROP_BITS*c +: DROP_BITS]);
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      chan_limit[6*c +: 6] = limit_q[c];
-      chan_low_mark[4*c +: 4] = low_q[c];
-      chan_high_mark[4*c +: 4] = high_q[c];
-      chan_error_clear[c] = reg_access && reg_write && reg_index == STAT_BASE + 5'(c) && reg_wdata[8];
+      outstanding_q[c] <= chan_outstanding[6*c +: 6];
     end
+    error_q <= chan_error;
   end
 
   // READ DATA
-  // Writes to the read-only CHAN_STAT and CHAN_DROP fields are ignored without an error.
   always_comb begin
     reg_rdata = '0;
     reg_error = 1'b0;
@@ -171,8 +199,8 @@ module ring_head
       reg_rdata[11:8] = low_q[reg_index[2:0]];
       reg_rdata[15:12] = high_q[reg_index[2:0]];
     end else if (reg_index < DROP_BASE) begin
-      reg_rdata[5:0] = chan_outstanding[6*reg_index[2:0] +: 6];
-      reg_rdata[8] = chan_error[reg_index[2:0]];
+      reg_rdata[5:0] = outstanding_q[reg_index[2:0]];
+      reg_rdata[8] = error_q[reg_index[2:0]];
     end else if (reg_index < DROP_BASE + 5'(CHANNELS)) begin
       reg_rdata = drop_q[reg_index[2:0]];
     end else begin
