@@ -104,6 +104,43 @@ module oxlip_pf
     .launch_first (launch_first)
   );
 
+  // LAUNCH COPIES
+  // The launch registers are copied once per slice column, and each copy is placed under its column and
+  // drives only its two slices, so no launch wire crosses the strip. This adds one cycle to every demand.
+  logic [SLICES-1:0][LANES-1:0]             slice_dmd_valid;
+  logic [COLUMNS-1:0][LANES*LINE_BITS-1:0]  column_dmd_addr;
+  logic [COLUMNS-1:0][1:0]                  column_dmd_first;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_dmd_launch
+    logic                       reset_n_q;
+    logic [2*LANES-1:0]         valid_q;            // lower slice, then upper slice
+    logic [LANES*LINE_BITS-1:0] addr_q;
+    logic [1:0]                 first_q;
+
+    always_ff @(posedge core_clk) begin
+      reset_n_q <= column_reset_n[column];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n_q) begin
+        valid_q <= '0;
+        first_q <= '0;
+      end else begin
+        valid_q <= {launch_valid[LANES*(column+COLUMNS) +: LANES], launch_valid[LANES*column +: LANES]};
+        first_q <= launch_first;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      addr_q <= launch_addr;
+    end
+
+    assign slice_dmd_valid[column] = valid_q[LANES-1:0];
+    assign slice_dmd_valid[column+COLUMNS] = valid_q[2*LANES-1:LANES];
+    assign column_dmd_addr[column] = addr_q;
+    assign column_dmd_first[column] = first_q;
+  end
+
   // SLICES
   logic [2*SLICES-1:0]           cand_valid;
   logic [2*SLICES*LINE_BITS-1:0] cand_addr;
@@ -124,9 +161,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[0]),
     .ring_rst_n     (slice_ring_rst_n[0]),
     .slice_id       (3'd0),
-    .dmd_valid      (launch_valid[3:0]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[0]),
+    .dmd_addr       (column_dmd_addr[0]),
+    .dmd_first      (column_dmd_first[0]),
     .dmd_credit     (slice_dmd_credit[1:0]),
     .cand_valid     (cand_valid[1:0]),
     .cand_addr      (cand_addr[79:0]),
@@ -155,9 +192,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[1]),
     .ring_rst_n     (slice_ring_rst_n[1]),
     .slice_id       (3'd1),
-    .dmd_valid      (launch_valid[7:4]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[1]),
+    .dmd_addr       (column_dmd_addr[1]),
+    .dmd_first      (column_dmd_first[1]),
     .dmd_credit     (slice_dmd_credit[3:2]),
     .cand_valid     (cand_valid[3:2]),
     .cand_addr      (cand_addr[159:80]),
@@ -186,9 +223,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[2]),
     .ring_rst_n     (slice_ring_rst_n[2]),
     .slice_id       (3'd2),
-    .dmd_valid      (launch_valid[11:8]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[2]),
+    .dmd_addr       (column_dmd_addr[2]),
+    .dmd_first      (column_dmd_first[2]),
     .dmd_credit     (slice_dmd_credit[5:4]),
     .cand_valid     (cand_valid[5:4]),
     .cand_addr      (cand_addr[239:160]),
@@ -217,9 +254,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[3]),
     .ring_rst_n     (slice_ring_rst_n[3]),
     .slice_id       (3'd3),
-    .dmd_valid      (launch_valid[15:12]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[3]),
+    .dmd_addr       (column_dmd_addr[3]),
+    .dmd_first      (column_dmd_first[3]),
     .dmd_credit     (slice_dmd_credit[7:6]),
     .cand_valid     (cand_valid[7:6]),
     .cand_addr      (cand_addr[319:240]),
@@ -248,9 +285,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[4]),
     .ring_rst_n     (slice_ring_rst_n[4]),
     .slice_id       (3'd4),
-    .dmd_valid      (launch_valid[19:16]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[4]),
+    .dmd_addr       (column_dmd_addr[0]),
+    .dmd_first      (column_dmd_first[0]),
     .dmd_credit     (slice_dmd_credit[9:8]),
     .cand_valid     (cand_valid[9:8]),
     .cand_addr      (cand_addr[399:320]),
@@ -279,9 +316,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[5]),
     .ring_rst_n     (slice_ring_rst_n[5]),
     .slice_id       (3'd5),
-    .dmd_valid      (launch_valid[23:20]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[5]),
+    .dmd_addr       (column_dmd_addr[1]),
+    .dmd_first      (column_dmd_first[1]),
     .dmd_credit     (slice_dmd_credit[11:10]),
     .cand_valid     (cand_valid[11:10]),
     .cand_addr      (cand_addr[479:400]),
@@ -310,9 +347,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[6]),
     .ring_rst_n     (slice_ring_rst_n[6]),
     .slice_id       (3'd6),
-    .dmd_valid      (launch_valid[27:24]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[6]),
+    .dmd_addr       (column_dmd_addr[2]),
+    .dmd_first      (column_dmd_first[2]),
     .dmd_credit     (slice_dmd_credit[13:12]),
     .cand_valid     (cand_valid[13:12]),
     .cand_addr      (cand_addr[559:480]),
@@ -341,9 +378,9 @@ module oxlip_pf
     .core_rst_n     (slice_core_rst_n[7]),
     .ring_rst_n     (slice_ring_rst_n[7]),
     .slice_id       (3'd7),
-    .dmd_valid      (launch_valid[31:28]),
-    .dmd_addr       (launch_addr),
-    .dmd_first      (launch_first),
+    .dmd_valid      (slice_dmd_valid[7]),
+    .dmd_addr       (column_dmd_addr[3]),
+    .dmd_first      (column_dmd_first[3]),
     .dmd_credit     (slice_dmd_credit[15:14]),
     .cand_valid     (cand_valid[15:14]),
     .cand_addr      (cand_addr[639:560]),
