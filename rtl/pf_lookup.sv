@@ -1,4 +1,4 @@
-// Demand queues and the two-bank tag and map lookup pipeline (S1, L0 to L4) of a slice.
+// Demand queues and the two-bank tag and map lookup pipeline (L0 to L4) of a slice.
 module pf_lookup
   import pf_pkg::*;
 (
@@ -61,7 +61,7 @@ module pf_lookup
     end
   end
 
-  // S1: HASHES AND GRANT ORDER
+  // S0: HASHES AND GRANT ORDER
   demand_t    lane_demand [LANES];
   logic [3:0] lane_bank;
 
@@ -90,10 +90,13 @@ module pf_lookup
     end
   end
 
-  // S1: DEMAND QUEUES
+  // S0: DEMAND QUEUES
+  // Every demand is written into its bank's queue. One that starts by bypass in the same
+  // cycle is written at the queue's read pointer and popped at once, so the queue never
+  // holds it and the pointers need no special case.
   logic [1:0] start;
   logic [1:0] nonempty;
-  demand_t    head [2];
+  demand_t    queue_head [2];
 
   pf_dmd_queue #(
     .DEPTH (BANK_CREDITS),
@@ -105,7 +108,7 @@ module pf_lookup
     .push      (order_push[0]),
     .push_data (order_data),
     .pop       (start[0]),
-    .head      (head[0]),
+    .head      (queue_head[0]),
     .nonempty  (nonempty[0]),
     .count     (bank0_count)
   );
@@ -120,10 +123,33 @@ module pf_lookup
     .push      (order_push[1]),
     .push_data (order_data),
     .pop       (start[1]),
-    .head      (head[1]),
+    .head      (queue_head[1]),
     .nonempty  (nonempty[1]),
     .count     (bank1_count)
   );
+
+  // L0: BYPASS
+  // A bank with an empty queue takes its first demand in grant order straight from the
+  // port registers, in the cycle in which it arrives.
+  logic [1:0] arriving;
+  demand_t    arrival [2];
+  demand_t    head [2];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic seen;
+      seen = 1'b0;
+      arrival[bank] = '0;
+      for (int position = 0; position < 4; position++) begin
+        if (order_push[bank][position] && !seen) begin
+          arrival[bank] = order_data[position*DEMAND_BITS +: DEMAND_BITS];
+        end
+        seen = seen || order_push[bank][position];
+      end
+      arriving[bank] = seen;
+      head[bank] = nonempty[bank] ? queue_head[bank] : arrival[bank];
+    end
+  end
 
   // L0: SLOT RULE AND BANK PICK
   // A bank that started in cycle s starts nothing in s+1 (tag write-back) or s+3 (map
@@ -136,7 +162,8 @@ module pf_lookup
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      can_start[bank] = tags_cleared && nonempty[bank] && !started_1[bank] && !started_3[bank];
+      can_start[bank] = tags_cleared && (nonempty[bank] || arriving[bank]) && !started_1[bank]
+                        && !started_3[bank];
     end
     start[1] = can_start[1] && (!can_start[0] || started_2[1]);
     start[0] = can_start[0] && !start[1];

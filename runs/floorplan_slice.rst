@@ -121,3 +121,60 @@ Not checked
 - The abstract that the top reads obstructs M1 to M6 over the whole slice, the pins' M5 included, which the
   top's router may not accept. Its timing model comes from this placed slice with the SDC's driving cell
   on every input, so the top's figures on slice ports are estimates.
+
+Bypass in the demand's own cycle
+--------------------------------
+
+The slice had one register more than the plan's latency count. A demand in the S0 port registers was
+always written into its bank queue first, and the pick of L0 ran a cycle later from the queue's head.
+Now a bank with an empty queue takes its first demand in grant order straight from the S0 registers and
+drives the tag SRAM read at the edge that ends the S0 cycle. The demand is still written into the queue
+at the read pointer and popped at the same edge, so the pointers, the ``STATUS`` counts and the credit
+return need no special case. The hashes are formed from the S0 registers inside the lookup. Moving them
+ahead of the port registers was not needed for timing.
+
+The new path runs from ``dmd_addr_q`` through the bank parity, the first demand of each bank in grant
+order and the bank pick into ``u_lookup.l1_demand``. Its worst case is the slice's worst path, at
+873.9 ps over 21 stages, of which the bank parity takes about 180 ps. The tag SRAM address, now fed from
+the same registers, has 117.8 ps of slack (129.9 ps before, from the queue's read pointer).
+
+Both columns come from the same commands on clean exports, the latency from the ``latency`` run of
+``signoff run signoff/pf_slice.toml --only design,bench`` and the rest from
+``make synth-slice eqcheck-slice place-slice check-floorplan-slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - latency, ``FIGURE latency_cycles``
+     - 13
+     - 12
+   * - slice cells after synthesis
+     - 14,301
+     - 14,472
+   * - registers
+     - 3,949
+     - 3,949
+   * - cell area placed (um2), utilization
+     - 6,359, 55.6%
+     - 6,375, 55.5%
+   * - placed worst slack, slow corner (ps)
+     - +48.9
+     - +52.9
+   * - worst path
+     - ``u_regs.lookup_q`` to ``u_regs.lookups_q[31]``
+     - ``dmd_addr_q[136]`` to ``u_lookup.l1_demand[35]``
+   * - tag SRAM address, worst slack (ps)
+     - +129.9
+     - +117.8
+   * - tag SRAM enable, worst slack (ps)
+     - +407.9
+     - +271.3
+
+The equivalence proof of the new netlist passed (exit 0) and so did the floorplan check. The bench's
+other runs failed in the same eleven cases before and after the change, so they
+do not come from it. The table's latency was measured on exports of ``3b657be`` with and without the
+change. On ``38a76af``, which adds a launch register in the top, the same run gives 14 before and 13
+after.
