@@ -47,10 +47,18 @@ lassign [pin_span $block {dmd_valid[0]} {dmd_addr[159]}] middle_west middle_east
 fence $block strip_middle $middle_west $strip_south $middle_east $strip_north { u_dmd_ingress.* u_cand_steer.* }
 
 # CHANNEL PORTS
-# Each port stands over its own pins.
+# Each port stands over its own pins. The demand launch copy of each slice column shares the region of a
+# port under that column and nearest the middle, which leaves the channels above the middle of the strip
+# to the demand pins' buffers.
+set launch_copies [dict create 2 {g_dmd_launch\\\[0\\\].*} 3 {g_dmd_launch\\\[1\\\].*} \
+  4 {g_dmd_launch\\\[2\\\].*} 5 {g_dmd_launch\\\[3\\\].*}]
 for { set channel 0 } { $channel < 8 } { incr channel } {
   lassign [pin_span $block "pf_valid\[$channel\]" "pf_occ\[[expr { 4 * $channel + 3 }]\]"] west east
-  fence $block strip_chan_port$channel $west $strip_south $east $strip_north u_chan_port$channel.*
+  set patterns [list u_chan_port$channel.*]
+  if { [dict exists $launch_copies $channel] } {
+    lappend patterns [dict get $launch_copies $channel]
+  }
+  fence $block strip_chan_port$channel $west $strip_south $east $strip_north $patterns
 }
 
 # RING HEAD
