@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(PNR_THR
 # OpenSTA's warnings for an SDC object that matches nothing
 SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .* not found|STA-0473
 
-SLICE_SDC ?= constraints/pf_slice.func.sdc
+# The slice's layout runs on its own SDC, which leaves the scan enable free (flow/pf_slice/pf_slice.sdc).
+SLICE_SDC ?= flow/pf_slice/pf_slice.sdc
 SLICE_SDC_PARTS ?= constraints/pf_slice.shared.sdc
 TOP_SDC ?= constraints/oxlip_pf.func.sdc
 TOP_SDC_PARTS ?= constraints/oxlip_pf.shared.sdc
@@ -30,7 +31,7 @@ $(eval $(call level_dirs,SLICE,pf_slice))
 $(eval $(call level_dirs,TOP,oxlip_pf))
 
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
-  SDC_FILE=$(abspath $(SLICE_SDC))
+  SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_RESULTS)
 
@@ -57,9 +58,39 @@ $(SLICE_RESULTS)/2_floorplan.def: $(call content_stamp,slice-floorplan)
 	! grep -E '$(SDC_UNMATCHED)' $(SLICE_LOGS)/1_synth.log
 	. $(SLICE_RESULTS)/floorplan.vars && export DIE_AREA CORE_AREA && $(SLICE_FLOW) do-floorplan
 
-STAMP_FILES_slice-place = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/place_done.tcl
+STAMP_FILES_slice-place = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl
 $(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def $(call content_stamp,slice-place)
 	$(SLICE_FLOW) do-place
+
+# SLICE CLOCK TREE, ROUTING AND FINISH
+# Global routing is a target of its own, so that congestion and timing can be judged before the detailed
+# route. The finish writes the database, DEF and netlist before extraction, then the GDS.
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.def
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+STAMP_FILES_slice-cts = tools/pnr.mk flow/pf_slice/config.mk $(SLICE_SDC) $(SLICE_SDC_PARTS) \
+  flow/scripts/cts_prepare.tcl flow/scripts/cts_done.tcl flow/scripts/clock_report.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.def $(call content_stamp,slice-cts)
+	$(SLICE_FLOW) do-cts
+
+STAMP_FILES_slice-grt = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/grt_done.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content_stamp,slice-grt)
+	$(SLICE_FLOW) do-5_1_grt
+
+STAMP_FILES_slice-route = tools/pnr.mk flow/pf_slice/config.mk
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content_stamp,slice-route)
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+STAMP_FILES_slice-final = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/final_done.tcl flow/scripts/clock_report.tcl
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(call content_stamp,slice-final)
+	$(SLICE_FLOW) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(SLICE_FLOW) do-gds
 
 # SLICE VIEWS FOR THE TOP
 # The abstract and the timing model come from the placed slice, so the top can be placed before the slice is

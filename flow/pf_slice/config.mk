@@ -40,3 +40,27 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_done.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# CORNERS
+# Every step from the floorplan on times and repairs the slow and the fast corner together. The SRAM views
+# are typical only and serve both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# RVT buffers. The skew bound keeps the tree from trading skew for slack, which would spread the port
+# registers around their mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_done.tcl
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_done.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_done.tcl
