@@ -107,8 +107,10 @@ module chan_port
   end
 
   // OUTPUT REGISTER
+  // pf_valid takes the reset a cycle ahead of the rest of the port, so it falls within four cycles of the
+  // reset pin. An issue cut off that way is lost with everything else that the reset clears.
   always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
+    if (!rst_n) begin
       pf_valid <= 1'b0;
     end else begin
       pf_valid <= issue;

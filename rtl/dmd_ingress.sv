@@ -71,12 +71,23 @@ module dmd_ingress
         write_q[l] <= 1'b0;
         head_valid_q[l] <= 1'b0;
         second_valid_q[l] <= 1'b0;
-        ready_q[l] <= 1'b0;
       end else begin
         read_q[l] <= read_q[l] ^ grant[l];
         write_q[l] <= write_q[l] ^ push[l];
         head_valid_q[l] <= second_valid_q[l] || push[l] || (head_valid_q[l] && !grant[l]);
         second_valid_q[l] <= head_valid_q[l] && (second_valid_q[l] || push[l]) && !grant[l];
+      end
+    end
+  end
+
+  // The ready flags take the unit's reset a cycle ahead of the skids, so dmd_ready falls within four
+  // cycles of the reset pin. On release ready rises a cycle after the skids have left reset, so no
+  // demand is taken into a skid in reset.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        ready_q[l] <= 1'b0;
+      end else begin
         ready_q[l] <= !(head_valid_q[l] && (second_valid_q[l] || push[l]) && !grant[l]);
       end
     end

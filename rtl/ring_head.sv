@@ -157,13 +157,14 @@ module ring_head
   // READ COPIES
   // Reads are answered from registers beside the node. The configuration is a second copy written
   // from the same bus, and the status and drop counts arrive registered from the ports and the
-  // steering, so CHAN_STAT shows the port as it was two to four cycles earlier.
-  logic [5:0]                limit_q       [CHANNELS];
-  logic [3:0]                low_q         [CHANNELS];
-  logic [3:0]                high_q        [CHANNELS];
-  logic [5:0]                outstanding_q [CHANNELS];
-  logic [CHANNELS-1:0]       error_q;
-  logic [RING_DATA_BITS-1:0] drop_q        [CHANNELS];
+  // steering, so CHAN_STAT shows the port as it was two cycles earlier.
+  logic [5:0]                    limit_q       [CHANNELS];
+  logic [3:0]                    low_q         [CHANNELS];
+  logic [3:0]                    high_q        [CHANNELS];
+  logic [5:0]                    outstanding_q [CHANNELS];
+  logic [CHANNELS-1:0]           error_q;
+  logic [RING_DATA_BITS-1:0]     drop_q        [CHANNELS];
+  logic [CHANNELS*DROP_BITS-1:0] drop_count_q;
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -178,7 +179,7 @@ module ring_head
           low_q[c] <= write_low_mark;
           high_q[c] <= write_high_mark;
         end
-        drop_q[c] <= drop_q[c] + RING_DATA_BITS'(chan_drop_count[DROP_BITS*c +: DROP_BITS]);
+        drop_q[c] <= drop_q[c] + RING_DATA_BITS'(drop_count_q[DROP_BITS*c +: DROP_BITS]);
       end
     end
   end
@@ -188,6 +189,16 @@ module ring_head
       outstanding_q[c] <= chan_outstanding[6*c +: 6];
     end
     error_q <= chan_error;
+  end
+
+  // The drop counts are registered here before the adders, so the wire from the steering and the
+  // 32-bit sum take a cycle each.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n_q) begin
+      drop_count_q <= '0;
+    end else begin
+      drop_count_q <= chan_drop_count;
+    end
   end
 
   // READ DATA
