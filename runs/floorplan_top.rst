@@ -134,6 +134,92 @@ cut out by false paths for the diagnosis only.
 The RUDY view (``build/pnr/oxlip_pf_rudy.png``) is highest over ``cand_steer`` in the middle of the strip
 and along the channel between the rows; the placed picture is ``build/pnr/oxlip_pf_placed.png``.
 
+RTL changes after placement
+---------------------------
+
+We changed the top's RTL for the four structures above and placed the top again after each step, from
+the same placed slice and floorplan scripts, with the slice RTL of the first run:
+
+.. code-block:: sh
+
+   make synth-top place-top check-floorplan-top THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - worst slack (ps)
+     - TNS (ps)
+     - worst path after the step
+   * - first run
+     - ``f846ce3``
+     - -445.3
+     - -164,092
+     - ``u_core_reset_sync.stage2_q`` to ``u_ring_head.drop_q[0][5]``
+   * - reset tree
+     - ``3b657be``
+     - -380.5
+     - -75,471
+     - ``u_ring_head.high_q[7][3]`` to ``u_chan_port7.outstanding[5]``
+   * - channel registers in the ports
+     - ``2ca21c2``
+     - -73.0
+     - -257
+     - ``u_dmd_ingress.launch_addr[20]`` to ``u_slice6``
+   * - launch copies per slice column
+     - ``38a76af``
+     - -450.8
+     - -3,146
+     - ``dmd_addr[28]`` to ``u_dmd_ingress.entry_q[0][42]``
+   * - launch copies in the port regions
+     - ``fe85f63``
+     - -217.6
+     - -5,344
+     - ``relay_drop_count[30]`` to ``u_ring_head.drop_q[6][30]``
+   * - early ready and pf_valid reset, registered drop counts
+     - ``9bf6b8e``
+     - -190.1
+     - -1,038
+     - ``u_dmd_ingress.launch_addr[146]`` to ``g_dmd_launch[0].addr_q[146]``
+
+- Reset tree. The synchronized core reset is registered once per unit and per slice column in the top,
+  and once more inside each unit (per lane group and channel in ``cand_steer``). Top units leave reset two
+  cycles after the synchronizer and the slices' logic one cycle later. ``dmd_ready`` and ``pf_valid`` take
+  the first of the two registers, so both still fall within four core cycles of the reset pin.
+- Channel registers. Each ``chan_port`` holds its own limit, marks and error bit, written from a registered
+  bus that ``ring_head`` sends one cycle after the access, through one relay register per half of the
+  strip. Reads come from registers beside the node: a second copy of the configuration written from the
+  same bus, and the outstanding counts, error bits and drop counts, each through a relay register, so
+  ``CHAN_STAT`` is two cycles old when read. The ring to core bound now ends inside ``ring_head``, with
+  +161 ps after the second step and +167 ps after the last.
+- Demand launch. One copy of the launch registers per slice column (``g_dmd_launch[0]`` to ``[3]``) drives
+  its two slices. This adds one cycle to every demand: the testbench's latency run measured 14 cycles
+  against 13 before, at the limit of 14. The demand pools keep 16 credits per bank against a loop of about
+  seven cycles at one lookup every two cycles per bank, so the credits still cover the rate.
+- The middle region of the strip is at the placement density (52% of cells against 0.55), so the demand
+  pins' port buffers and the launch copies fought for the channels above it, and the demand pin paths fell
+  to -450.8 ps. Placing the launch copies in the nearly empty port regions under their columns (5% full)
+  freed the channels, and in the last run the worst demand pin path has +8.7 ps.
+
+The synthesized top grew from 28,571 cells and 6,224 registers to 30,831 cells and 7,320 registers. The
+placed top holds 46,011 cells (7.1% SLVT) against 42,790.
+
+The target of -50 ps is not met. Every remaining path is a register-to-register hop of 200 to 300 um along
+the strip, and which one is worst moves from run to run with the placement:
+
+.. code-block:: text
+
+   -190.1  u_dmd_ingress.launch_addr[146]               -> g_dmd_launch[0].addr_q[146]
+    -85.2  relay_low_mark[4]                            -> u_chan_port7.low_mark_q[0]
+    -71.9  g_dmd_launch[2].reset_n_q                    -> g_dmd_launch[2].valid_q[5]
+    -63.7  u_cand_steer.g_chan[0].g_entry[0].entry_q[16] -> u_chan_port0.entry_q[0][16]
+
+Placement runs no timing repair, so these hops carry only slew buffers. A write relay per channel, a
+second set of launch registers for each half of the strip, or room for the top's own registers in the
+strip would shorten them. The testbench failed 11 of its 12 runs both on the commit before these changes
+and after them, with the same failures, and the four-state reset simulation passed after them.
+
 Floorplan check
 ---------------
 
