@@ -84,8 +84,8 @@ module pf_slice_regs
     end else begin
       lookups_q <= lookups_q + 32'(lookup_q);
       hits_q <= hits_q + 32'(hit_q);
-      candidates_q <= candidates_q + 32'(cand_q[0]) + 32'(cand_q[1]);
-      dropped_q <= dropped_q + 32'(drop_q[0]) + 32'(drop_q[1]);
+      candidates_q <= candidates_q + 32'(cand_q);
+      dropped_q <= dropped_q + 32'(drop_q);
     end
   end
 
