@@ -151,8 +151,136 @@ proc check_scan { block chains } {
       ($into_slices go to slice pins), $chains expected"
     return
   }
-  check scan_chains [expr { $own + $into_slices == $chains }] \
-    "[expr { $own + $into_slices }] scan inputs start a chain ($into_slices of them in a slice), $chains expected"
+  if { $into_slices } {
+    check scan_chains [expr { $own + $into_slices == $chains }] \
+      "[expr { $own + $into_slices }] scan inputs start a chain ($into_slices of them in a slice), $chains expected"
+    return
+  }
+  check_chains $block $chains [llength $scan_flops]
+}
+
+# CHAINS OF A LEVEL WITHOUT SLICES
+# Each scan_in[i] must reach scan_out[i] through scan flops of one clock domain, without inverting, with the
+# core chains balanced, and every scan flop in exactly one chain.
+proc check_chains { block chains flop_count } {
+  set lengths {}
+  set faults {}
+  set in_chains 0
+  for { set index 0 } { $index < $chains } { incr index } {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+      lappend faults "scan_in\[$index\] is not connected"
+      continue
+    }
+    lassign [trace_chain [$bterm getNet]] end flops inversions
+    set domains [lsort -unique [lmap flop $flops { clock_port [[$flop findITerm CLK] getNet] }]]
+    set synchronizers [lmap flop $flops { expr { [string match *stage1_q* [$flop getName]] ? [$flop getName] : [continue] } }]
+    lappend lengths [llength $flops]
+    incr in_chains [llength $flops]
+    if { $end != "scan_out\[$index\]" } {
+      lappend faults "chain $index ends at '$end'"
+    }
+    if { [llength $domains] != 1 || [lindex $domains 0] == "" } {
+      lappend faults "chain $index spans clock domains {$domains}"
+    }
+    if { $inversions % 2 } {
+      lappend faults "chain $index inverts"
+    }
+    if { [llength $synchronizers] } {
+      lappend faults "chain $index holds synchronizer first stages [lrange $synchronizers 0 2]"
+    }
+    report INFO chain_$index "[llength $flops] flops on $domains, $inversions inversions, ends at $end"
+  }
+  if { [llength $lengths] >= 2 && abs([lindex $lengths 0] - [lindex $lengths 1]) > 1 } {
+    lappend faults "core chains of [lindex $lengths 0] and [lindex $lengths 1] flops are not balanced"
+  }
+  if { $in_chains != $flop_count } {
+    lappend faults "$in_chains of $flop_count scan flops are in a chain"
+  }
+  check scan_chains [expr { ![llength $faults] && [llength $lengths] == $chains }] \
+    [expr { [llength $faults] ? [lrange $faults 0 4] : "$chains chains of {$lengths} flops" }]
+}
+
+# Walks a chain from a net. Returns the scan output port it ends at (or "none"), its flops in order, and the
+# number of inversions on the way (each flop's QN and each inverter).
+proc trace_chain { net } {
+  set flops {}
+  set inversions 0
+  set visited {}
+  while { 1 } {
+    set found [chain_loads $net 0]
+    if { [llength $found] != 1 } {
+      return [list [expr { [llength $found] ? "a fork" : "none" }] $flops $inversions]
+    }
+    lassign [lindex $found 0] kind object parity
+    incr inversions $parity
+    if { $kind == "port" } {
+      return [list [$object getName] $flops $inversions]
+    }
+    if { [dict exists $visited [$object getName]] } {
+      return [list "a loop" $flops $inversions]
+    }
+    dict set visited [$object getName] 1
+    lappend flops $object
+    incr inversions
+    set net [[$object findITerm QN] getNet]
+    if { $net == "NULL" } {
+      return [list "none" $flops $inversions]
+    }
+  }
+}
+
+# The scan inputs and scan output ports that a net reaches through buffers and inverters, each as
+# { flop INST parity } or { port BTERM parity }.
+proc chain_loads { net parity } {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      lappend found [list port $bterm $parity]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
+      lappend found [list flop $inst $parity]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] && $parity < 16 } {
+      set step [expr { [string match INV* $master] ? 1 : 0 }]
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend found {*}[chain_loads [$output getNet] [expr { $parity + $step }]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to its port.
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set input [$driver findITerm [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # Follows a net through buffers and tells whether it reaches a scan flop's SI, a slice's scan input, or neither.
