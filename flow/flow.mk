@@ -92,6 +92,45 @@ $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(call content_stamp,
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
 	$(SLICE_FLOW) do-gds
 
+# SLICE HAND-OFF VIEWS
+# Each Liberty view and its SPEF come from a session of their own with only that corner loaded, since with
+# both loaded the fast view takes the slow corner's delays. The constraints for the timing model leave out
+# set_driving_cell, which the model would count into every arc. Each mode's SDC is written in a session of
+# its own, with the port delays referred to the routed tree's mean arrival.
+SLICE_VIEWS := $(abspath $(BUILD))/views/pf_slice
+SLICE_VIEW_RUN = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl VIEW_DIR=$(SLICE_VIEWS)
+.PHONY: views-slice
+views-slice: $(addprefix $(SLICE_VIEWS)/pf_slice,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+  .func.sdc .shift.sdc)
+
+$(SLICE_VIEWS)/nodrive/pf_slice.%.sdc: constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(SLICE_SDC_PARTS) > $(@D)/pf_slice.shared.sdc
+	sed -e '/^set_driving_cell/d' -e 's|^source constraints/pf_slice.shared.sdc|source $(@D)/pf_slice.shared.sdc|' $< > $@
+	! grep -q set_driving_cell $@ $(@D)/pf_slice.shared.sdc
+
+$(SLICE_VIEWS)/pf_slice_%.lib: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/nodrive/pf_slice.func.sdc flow/scripts/slice_views.tcl
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_KIND=timing VIEW_CORNER=$* \
+	  VIEW_SDC=$(SLICE_VIEWS)/nodrive/pf_slice.func.sdc
+$(SLICE_VIEWS)/pf_slice_%.spef: $(SLICE_VIEWS)/pf_slice_%.lib
+	test -s $@
+
+$(SLICE_VIEWS)/pf_slice.%.sdc: $(SLICE_RESULTS)/6_final.def constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS) flow/scripts/slice_views.tcl
+	@mkdir -p $(@D)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=sdc VIEW_SDC=$(CURDIR)/constraints/pf_slice.$*.sdc VIEW_OUT=$@
+
+$(SLICE_VIEWS)/pf_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/slice_views.tcl
+	@mkdir -p $(@D)
+	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef VIEW_KIND=lef VIEW_SDC=$(CURDIR)/constraints/pf_slice.func.sdc VIEW_OUT=$@
+
+$(SLICE_VIEWS)/pf_slice.v: $(SLICE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.v $@
+
+$(SLICE_VIEWS)/pf_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # SLICE VIEWS FOR THE TOP
 # The abstract and the timing model come from the placed slice, so the top can be placed before the slice is
 # routed. They are estimates for the top's placement only.
@@ -141,3 +180,7 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# SCAN SHIFT SIMULATION
+# The simulator's command line stands with the other tools.
+-include tools/scan_sim.mk

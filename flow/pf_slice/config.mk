@@ -27,6 +27,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/slice_keepouts.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+export SLICE_SRAM_GAP = 2.16
 export SLICE_ECO_KEEPOUT_SHARE = 0.05
 
 # POWER

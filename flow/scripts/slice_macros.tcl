@@ -22,7 +22,9 @@ if { [llength $tags] != 2 || [llength $maps] != 2 } {
 
 # COLUMNS ON THE WEST AND EAST CORE EDGES
 # The SRAM pins lie on the left edge of the master, so the west column is mirrored to face the middle.
-# The tag SRAM sits flush with the south core edge and the map SRAM stands on it.
+# The tag SRAM sits flush with the south core edge and the map SRAM stands above it. The gap between them
+# (SLICE_SRAM_GAP) gives the router room at the map SRAM's lowest pins, whose wires broke the M4 spacing to
+# the tag SRAM when the two abutted.
 set core_west [expr { [$core xMin] / double($dbu) }]
 set core_east [expr { [$core xMax] / double($dbu) }]
 set core_south [expr { [$core yMin] / double($dbu) }]
@@ -39,6 +41,6 @@ foreach bank { 0 1 } {
     set orientation R0
   }
   place_macro -macro_name [$tag getName] -location [list $x $core_south] -orientation $orientation
-  place_macro -macro_name [$map getName] -location [list $x [expr { $core_south + $tag_height }]] \
+  place_macro -macro_name [$map getName] -location [list $x [expr { $core_south + $tag_height + $::env(SLICE_SRAM_GAP) }]] \
     -orientation $orientation
 }

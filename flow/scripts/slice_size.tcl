@@ -25,6 +25,7 @@ set row_height [expr { [$site getHeight] / double($dbu) }]
 # CORE
 # One SRAM column (tag and map) sets the height; the width gives the starting utilization.
 set utilization $::env(SLICE_UTILIZATION)
+set column_height [expr { $column_height + $::env(SLICE_SRAM_GAP) }]
 set rows [expr { int(ceil($column_height / $row_height)) }]
 set core_height [expr { $rows * $row_height }]
 set sites [expr { int(ceil($cell_area / $utilization / $core_height / $site_width)) }]
