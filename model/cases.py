@@ -11,6 +11,8 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 4
 DEMAND_DIGITS = 11
 LINE_DIGITS = 10
+SPREAD_WINDOW = 32
+SPREAD_PEAK_LIMIT = 12
 
 
 @dataclass
@@ -30,6 +32,7 @@ class Case:
     demands: list
     notes: dict
     free_keys: tuple = ()     # set keys whose demand order may differ between lanes
+    spread_from: int = None   # lane demand index where the sustained-rate traffic starts
 
 
 def interleave(lanes):
@@ -86,11 +89,11 @@ def stride_lines(start_line, stride, count):
 
 
 class LaneTraffic:
-    """Random mix of streams for one lane, drawn one demand at a time."""
+    """Random mix of streams for one lane, taken one demand from each active stream in turn."""
 
     SEQUENTIAL_STRIDES = [1] * 8 + [-1] * 3 + [2] * 3 + [-2] + list(range(3, 17)) + list(range(-16, -2))
 
-    def __init__(self, rng, owners, lane, active=12, noise_zones=32):
+    def __init__(self, rng, owners, lane, active=32, noise_zones=32):
         self.rng = rng
         self.owners = owners
         self.lane = lane
@@ -98,6 +101,7 @@ class LaneTraffic:
         self.noise_target = noise_zones
         self.noise = []
         self.streams = []
+        self.turn = []
 
     def fresh_zones(self, zones):
         if not self.owners.free(zones, self.lane):
@@ -174,12 +178,19 @@ class LaneTraffic:
             else:
                 self.add_revisit()
 
+    # A lane is served in order and a bank starts at most one lookup every two cycles, so a
+    # run of demands to one bank holds the whole lane to half rate once that bank has no
+    # credits left. The lane therefore takes
+    # its streams in turn, as the interleaved misses of many cores arrive from the mesh.
     def next_line(self):
-        self.refill()
-        stream = self.rng.choice(self.streams)
+        if not self.turn:
+            self.refill()
+            self.turn = list(self.streams)
+            self.rng.shuffle(self.turn)
+        stream = self.turn.pop()
         line = stream.pop()
         if not stream:
-            self.streams.remove(stream)
+            self.streams = [other for other in self.streams if other is not stream]
         return line
 
 
@@ -202,7 +213,7 @@ def workload(seed=1, per_lane=6000):
     for _ in range(per_lane):
         for lane in range(LANES):
             lanes[lane].append(Demand(lane, traffic[lane].next_line()))
-    return Case("workload", seed, interleave(lanes), {})
+    return Case("workload", seed, interleave(lanes), {}, spread_from=0)
 
 
 def latency(seed=2):
@@ -263,7 +274,7 @@ def hot_zone(seed=4, hot_per_lane=64, mixed_per_lane=320):
 
     # mixed phase on single lanes, one stream each in the other bank of the hot slice
     for lane in range(LANES):
-        traffic = LaneTraffic(rng, owners, lane, active=8, noise_zones=8)
+        traffic = LaneTraffic(rng, owners, lane, active=24, noise_zones=8)
         while True:
             neighbour = zone_in(rng, slice_of(hot), 1 - bank_of(hot))
             if traffic.fresh_zones([neighbour]):
@@ -273,7 +284,8 @@ def hot_zone(seed=4, hot_per_lane=64, mixed_per_lane=320):
         lanes[lane] += [Demand(lane, traffic.next_line()) for _ in range(mixed_per_lane)]
 
     notes = {"hot_zone": f"0x{hot:09x}", "hot_demands_per_lane": hot_per_lane}
-    return Case("hot_zone", seed, interleave(lanes), notes, free_keys=(set_key(hot),))
+    return Case("hot_zone", seed, interleave(lanes), notes, free_keys=(set_key(hot),),
+                spread_from=hot_per_lane)
 
 
 def bank_alternate(seed=5, per_zone=32):
@@ -305,6 +317,33 @@ def expected_prefetches(case):
     return sorted(prefetches), model
 
 
+def pool_spread(case):
+    """Per lane: percent of consecutive demands to one slice and bank, and the most demands
+    to one slice and bank in any SPREAD_WINDOW consecutive demands."""
+    repeats = []
+    peaks = []
+    for lane in range(LANES):
+        lines = [demand.line for demand in case.demands if demand.lane == lane][case.spread_from:]
+        pools = [(slice_of(zone_of(line)), bank_of(zone_of(line))) for line in lines]
+        if len(pools) < SPREAD_WINDOW:
+            raise ValueError(f"{case.name}: lane {lane} has {len(pools)} demands, "
+                             f"fewer than {SPREAD_WINDOW}")
+        repeat = sum(first == second for first, second in zip(pools, pools[1:]))
+        counts = {}
+        peak = 0
+        for index, pool in enumerate(pools):
+            counts[pool] = counts.get(pool, 0) + 1
+            if index >= SPREAD_WINDOW:
+                counts[pools[index - SPREAD_WINDOW]] -= 1
+            peak = max(peak, counts[pool])
+        repeats.append(round(100 * repeat / (len(pools) - 1), 1))
+        peaks.append(peak)
+        if peak > SPREAD_PEAK_LIMIT:
+            raise ValueError(f"{case.name}: lane {lane} sends {peak} of {SPREAD_WINDOW} consecutive "
+                             f"demands to one slice and bank, at most {SPREAD_PEAK_LIMIT} allowed")
+    return repeats, peaks
+
+
 def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in [len(values)] + values)
 
@@ -316,6 +355,10 @@ def write_case(case, out_dir):
     info = {"demands": len(case.demands), "prefetches": len(prefetches), "zones": len(zones),
             "hits": model.total("hits"), "seed": case.seed}
     info.update(case.notes)
+    if case.spread_from is not None:
+        repeats, peaks = pool_spread(case)
+        info["pool_repeat_percent"] = ",".join(str(value) for value in repeats)
+        info["pool_window_peak"] = ",".join(str(value) for value in peaks)
 
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -337,6 +380,9 @@ def generate_all(out_dir):
         info = write_case(case, out_dir)
         print(f"{case.name}: {info['demands']} demands, {info['prefetches']} prefetches, "
               f"{info['zones']} zones")
+        if "pool_window_peak" in info:
+            print(f"  per lane: {info['pool_repeat_percent']} percent repeats of slice and bank, "
+                  f"peak {info['pool_window_peak']} in {SPREAD_WINDOW}")
     return 0
 
 

@@ -1,6 +1,6 @@
 import random
 
-from . import channel
+from . import cases, channel
 from .hashes import (bank_of, chan_of, line_of, set_of, slice_of, tag_of, zone_from,
                      zone_of)
 from .slice import (ACCESSED, PREFETCHED, STRIDES, UNTOUCHED, Slice, TagEntry,
@@ -328,6 +328,34 @@ def check_channel(checker):
     checker.equal("between marks after issue", channel.throttle_allows(5, 4, 6, True), False)
 
 
+# DEMAND SPREAD
+
+def spread_case(lane_zones):
+    demands = [cases.Demand(lane, line_of(zone, 0)) for lane in range(cases.LANES) for zone in lane_zones]
+    return cases.Case("spread", 0, demands, {}, spread_from=0)
+
+
+def check_spread(checker):
+    checker.group("spread")
+
+    # one zone in each of the 16 slice and bank pairs, taken in turn: each pair twice in 32
+    zones = {}
+    zone = 0
+    while len(zones) < 16:
+        zones.setdefault((slice_of(zone), bank_of(zone)), zone)
+        zone += 1
+    spread = list(zones.values())
+    checker.equal("pools in turn", cases.pool_spread(spread_case([spread[i % 16] for i in range(64)])),
+                  ([0.0] * 4, [2] * 4))
+
+    # 12 repeats of one pool at the start: 11 of 63 pairs repeat, 12 in a window is allowed
+    lane = [spread[0]] * 12 + [spread[1 + i % 15] for i in range(52)]
+    checker.equal("12 of 32 allowed", cases.pool_spread(spread_case(lane)), ([17.5] * 4, [12] * 4))
+    lane = [spread[0]] * 13 + [spread[1 + i % 15] for i in range(51)]
+    checker.equal("13 of 32 refused", raises(lambda: cases.pool_spread(spread_case(lane))), True)
+    checker.equal("short lane refused", raises(lambda: cases.pool_spread(spread_case(spread))), True)
+
+
 def run():
     checker = Checker()
     check_hashes(checker)
@@ -335,6 +363,7 @@ def run():
     check_tags(checker)
     check_slice(checker)
     check_channel(checker)
+    check_spread(checker)
     checker.close()
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
