@@ -180,8 +180,8 @@ class LaneTraffic:
 
     # A lane is served in order and a bank starts at most one lookup every two cycles, so a
     # run of demands to one bank holds the whole lane to half rate once that bank has no
-    # credits left. The lane therefore takes
-    # its streams in turn, as the interleaved misses of many cores arrive from the mesh.
+    # credits left. The lane therefore takes its streams in turn, as the interleaved misses
+    # of many cores arrive from the mesh.
     def next_line(self):
         if not self.turn:
             self.refill()
