@@ -42,10 +42,13 @@ set_output_delay {*}$ring_edge -max $ring_delay $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # NODE STRAP
-# The node number is a constant tie of the top. It is timed on the core clock, and its paths into the ring
-# node fall under the bound of the core to ring crossings below.
-set_input_delay {*}$core_edge -max $core_delay [get_ports {slice_id[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {slice_id[*]}]
+# The node number is tied to a constant by the top and never changes while either clock runs, so it gets no
+# clocked budget. Its paths are only bounded, counted from the pin without clock latency; a budget from the
+# mean clock arrival would charge the tree's insertion delay against this bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {slice_id[*]}]
+
+# The strap does not change, so no hold check from it means anything.
+set_false_path -hold -from [get_ports {slice_id[*]}]
 
 # CORE AND RING CROSSINGS
 # The ring node hands an access to the core domain by a request through a two-flop synchronizer and holds
