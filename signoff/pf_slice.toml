@@ -1,6 +1,11 @@
 include = "signoff/pf_slice.limits.toml"
 design = "designs/pf_slice.json"
 
+[files]
+synth = "build/synth/pf_slice/pf_slice.v"
+def = "build/pnr/pf_slice/results/asap7/pf_slice/base/6_final.def"
+gds = "build/pnr/pf_slice/results/asap7/pf_slice/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pf_slice.func.sdc"]
