@@ -87,7 +87,8 @@
    "+test=registers",
    "+test=strides",
    "+test=throttle"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/__main__.py",

@@ -88,7 +88,8 @@
    "+test=strides",
    "+test=throttle"
   ],
-  "instance": "dut.u_slice0"
+  "instance": "dut.u_slice0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/__main__.py",
