@@ -6,9 +6,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it by hand and recomputed its budgets.
 Nothing was run. A second review of the revised plan added R14 and R15. Each row below gives a
 failing case that was shown, its severity, the fix now in the Oxlip-PF specification or the reason
-for none, and the run that must show the fix. The bench runs are those of the top-level testbench.
-None of the runs in the last column had been made when this table was written, and the runs of later
-stages are marked so. Their results go into the run records.
+for none, the run that covers it and that run's result. The bench runs are those of the top-level
+testbench, and their results come from the slice's sign-off run on commit ``8677ddb``, which runs all
+twelve on the RTL of the whole block. The other results come from the run records named.
+
+The changes made after placement (the launch copies per slice column, the registered reset tree,
+the channel registers moved into the ports and the bypass in the S0 cycle) have not been through
+the same review.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +22,7 @@ stages are marked so. Their results go into the run records.
      - failing case
      - severity
      - fix or reason
-     - covered by
+     - covered by, and result
    * - R1
      - SRAMs power up unknown. The first lookup reads an unknown valid bit, which spreads through the
        map address to ``pf_valid``. A core reset that lands between a miss's tag write and its map
@@ -26,7 +30,10 @@ stages are marked so. Their results go into the run records.
      - high
      - Each slice writes every tag row invalid after every core reset and only then returns its
        demand credits, and the pools start empty. Our SRAM models overwrite on a write.
-     - ``core_reset``, and the four-state reset simulation (not run yet)
+     - ``core_reset``: passed, including a miss cut by reset and then a hit to its zone.
+       Four-state reset simulation: passed, 197,150 values checked and none unknown. On the
+       netlists the bench failed every run at cycle 1, because it judges ``pf_valid`` before the
+       reset has acted on random start states (slice sign-off, gate-level simulation).
    * - R2
      - Port credits reload to full on a core reset while the controller still holds earlier
        prefetches, so the port overruns it. A limit written after reset is never loaded, and a
@@ -34,76 +41,85 @@ stages are marked so. Their results go into the run records.
      - high
      - Ports count outstanding prefetches against a limit that resets to 0. A return with nothing
        outstanding is dropped and sets a sticky error. Lowering the limit only pauses issue.
-     - ``core_reset``, ``throttle``, ``registers``
+     - ``core_reset``, ``throttle``, ``registers``: passed.
    * - R3
      - With a fixed lane order, a backlogged lane on a hot slice takes every returned credit and the
        other lanes stop, also for idle slices. One hot bank can take all credits of a slice.
      - high
      - Rotating grant order, credits split into one pool per slice and bank, bank computed at the top.
-     - ``hot_zone``
+     - ``hot_zone``: passed. Longest lane wait 8 cycles (16 allowed), 500 demands per 1,000 cycles
+       on the hot bank, then 4,000 in mixed traffic.
    * - R4
      - Oldest first across banks, with the s+1 and s+3 slot rule, settles into one lookup every two
        cycles after a single idle cycle with alternating arrivals.
      - high
      - When both banks may start, the bank that started two cycles earlier goes first.
-     - ``bank_alternate``
+     - ``bank_alternate``: passed, 1,000 lookups per 1,000 cycles on one slice.
    * - R5
      - Bank and set taken straight from low zone bits put streams 8 KB apart into one bank and streams
        1 MB apart into one set, so a slice halves its rate and no stride ever qualifies.
      - medium
      - XOR-folded bank and set hashes.
-     - ``strides``, ``workload``
+     - ``strides``: passed, 356 of 356 prefetches. ``workload``: passed, 4,000 demands and 4,177
+       prefetches per 1,000 cycles.
    * - R6
      - A full channel queue stalls the staging heads behind it, and one throttled channel pulls the
        demand intake down to about 2.7 per cycle.
      - medium
      - A head whose channel queue is full is popped and counted in the same cycle, outside the
        two-per-cycle take.
-     - ``chan_block``
+     - ``chan_block``: passed, intake 4,000 per 1,000 cycles with channel 5 blocked.
    * - R7
      - The lookup pipeline cannot stall, so a small candidate queue would force L0 to reserve entries
        for every lookup in flight and cut the peak rate to about 0.7 per cycle.
      - medium
      - L4 chooses only what the queue can take at the start of its cycle and counts the rest, which
        stay untouched.
-     - ``cand_full``
+     - ``cand_full``: passed at the built depth of 32, not at the smallest accepted depth. One slice
+       took 1,000 lookups per 1,000 cycles with the candidate queue full.
    * - R8
      - Deeper top queues need about 6,300 flops, far beyond a 14,000-cell top.
      - medium
      - Staging depth 3 and channel queue depth 4, sized from the credit loops. Both levels are
        re-derived from the first synthesis, never padded or cut.
-     - first synthesis, cells per unit (not run yet)
+     - First synthesis: the fault stands. The top has 28,571 cells at 32 entries, twice the plan, of
+       which ``cand_steer`` holds 16,629. The specification now takes the measured count.
    * - R9
      - A 30 um strip has about 821 usable horizontal tracks for about 984 east-west wires, and the top
        has no horizontal layer over the slices.
      - medium
      - 45 um strip, with ``dmd_ingress`` and ``cand_steer`` at mid-strip.
-     - the top's global route, overflow and congestion (not run yet)
+     - the top's global route, overflow and congestion: not run yet.
    * - R10
      - A 532 x 266 um die cannot hold slices sized for 32-entry queues at 54%.
      - medium
      - Slice first cut 122 x 112 um, die about 570 x 285 um, both re-derived after the first
-       synthesis.
-     - floorplan check (not run yet)
+       synthesis (slice 110.214 x 109.08 um, die 552.96 x 276.48 um at the floorplan runs).
+     - Floorplan check: passed at both levels, slice at 54.0%, channels 11.61 and 11.88 um.
    * - R11
      - A channel that takes from staging heads anywhere on the die needs a request and grant round
        trip of up to 430 um in one cycle.
      - medium
      - Arbitration and channel queues at mid-strip beside the staging, and a credited two-entry
-       buffer with a bypass in each port, so the latency stays at 12.
-     - top placement timing (not run yet), ``latency``
+       buffer with a bypass in each port, so this adds no cycle to the latency.
+     - Top placement timing: failed, worst slack -190.1 ps after the RTL changes against the
+       placement target of -50 ps, on hops along the strip, one of them ``cand_steer`` to
+       ``chan_port0`` at -63.7 ps. ``latency``: passed, 13 cycles (limit 14) with the launch copy.
    * - R12
      - A balanced tree puts the top's port registers 400 to 550 ps late, which seemed to use up the
        output budget.
      - rejected
      - No fault. Port budgets count from the mean clock arrival at the port registers. What binds is
        their spread, now limited to 5% of the period.
-     - sign-off clocks check and flat timing (not run yet)
+     - Slice sign-off clocks check: port registers within 24.4 ps of their mean (limit 50 ps)
+       passed, clock pin slew failed (62.8 ps at TT against 60 ps on 27 of 3,949 pins). The top's
+       clocks check and flat timing: not run yet.
    * - R13
      - The plan's scan pin count did not match eight slices of three chains plus the top's own.
      - low
      - 27 chains and 55 scan pins.
-     - scan shift simulation (not run yet)
+     - Scan shift simulation: passed on the three slice chains, no miss. Top chains: not stitched
+       or run yet.
    * - R14
      - The rotating lane order moved after every refusal. With four lanes on one bank and a credit
        every two cycles, the rotation locks in step with the returns, so the same lanes always come
@@ -111,16 +127,17 @@ stages are marked so. Their results go into the run records.
      - high
      - The head lane stays first until its waiting demand is granted, then the head moves to the next
        lane with a demand waiting.
-     - ``hot_zone``
+     - ``hot_zone``: passed, as R3.
    * - R15
      - The top's IR analysis had no load figure for the slices, so the top grid had nothing to be
        sized against.
      - medium
      - Each slice counts as one load of its own run's total power (SRAMs at the specified figures,
        logic at the workload's activity), and the top grid is sized for eight such loads.
-     - the top's sign-off ir check with the slice power (not run yet)
+     - The top's sign-off IR check: not run yet. The slice's sign-off run gives 22.9 mW per slice,
+       an estimate, so eight slices draw about 183 mW.
 
 The reviews also worked through the following and found no fault: the s+1 and s+3 slot rule against
 single-port SRAMs, the one-lookup merge window, the later random victim against the merge, the count
-of 12 latency cycles, the L1 path at about 0.69 ns, a ring reset during a handshake, and the pin
+of 12 latency cycles (13 once the launch copies were added), the L1 path at about 0.69 ns, a ring reset during a handshake, and the pin
 counts against the edge lengths.

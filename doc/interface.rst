@@ -68,7 +68,7 @@ at 10 ns.
      - 4
      - core
      - south
-     - 0 in core reset
+     - 0 within four core cycles of ``core_rst_n`` falling, until about four after it rises
      - lane l can take a demand, from a register
    * - ``dmd_addr``
      - in
@@ -82,7 +82,8 @@ at 10 ns.
      - 8
      - core
      - south
-     - 0 in core reset, and until ``CHAN_CFG[c]`` limit is written
+     - 0 within four core cycles of ``core_rst_n`` falling, then until ``CHAN_CFG[c]`` limit is
+       written
      - channel c prefetch request, one pulse per request, from a register
    * - ``pf_addr``
      - out
@@ -131,7 +132,7 @@ at 10 ns.
      - 1 each
      - ring
      - west
-     - 0 in ring reset
+     - 0 within four ring cycles of ``ring_rst_n`` falling, until the reset ends
      - outgoing flit, from registers
    * - ``ring_out_addr``
      - out
@@ -251,7 +252,8 @@ clock pins.
      - 1
      - core
      -
-     - synchronous core reset from a top register, registered again at the pin
+     - synchronous core reset from a top register, registered again at the pin, so the slice
+       logic leaves reset one cycle after the pin
    * - ``ring_rst_n``
      - in
      - 1
@@ -337,7 +339,9 @@ clock pins.
      -
      - chains 0 and 1 core, 2 ring
 
-A flit passes through a slice in three ring cycles: pin register, node register, output register.
+The top drives ``dmd_valid``, ``dmd_addr`` and ``dmd_first`` of slices i and i+4 from the launch
+copy of their column, ``g_dmd_launch[i]``. A flit passes through a slice in three ring cycles: pin
+register, node register, output register.
 
 Demand lanes
 ============
@@ -347,9 +351,10 @@ A demand on lane l is transferred at an edge where ``dmd_valid[l]`` and ``dmd_re
 lane's two-entry skid has no room for another demand. A lane's demands are processed in the order in
 which they were transferred. ``dmd_addr`` of a lane is read only in a cycle where it is transferred.
 
-``dmd_ready`` rises about three core cycles after ``core_rst_n`` is released. Demands accepted
-before the slices have cleared their tags wait in the skids, and the first grant follows the
-release by about 136 core cycles by our count from the design.
+``dmd_ready`` is 0 from at most four core cycles after ``core_rst_n`` falls. It rises about four
+core cycles after ``core_rst_n`` is released. Demands accepted before the slices have cleared their
+tags wait in the skids, and the first grant follows the release by about 137 core cycles. Both
+release figures are our count from the RTL and were not measured.
 
 Prefetch ports
 ==============
@@ -369,8 +374,9 @@ Then, with every value taken at the start of cycle m:
 * A credit with ``outstanding(m) = 0`` is dropped and sets ``CHAN_STAT[c]`` bit 8, even when
   ``issue(m)`` is 1.
 
-``limit`` resets to 0, so a port stays closed after every core reset until software writes
-``CHAN_CFG[c]``. Credit pulses during core reset are ignored.
+``pf_valid`` is 0 from at most four core cycles after ``core_rst_n`` falls. ``limit`` resets to 0,
+so a port stays closed after every core reset until software writes ``CHAN_CFG[c]``. Credit pulses
+during core reset are ignored.
 
 The candidate's channel is ``chan_of(line) = line[4:2] ^ line[7:5] ^ line[10:8]``. The controller
 cluster must map lines to channels by the same hash, or prefetches reach the wrong channel.
@@ -393,8 +399,7 @@ reset restores their values.
   head, taken into a channel queue or dropped. A send and a returned credit in one cycle leave the
   counter unchanged.
 
-``QUEUE_DEPTH`` is 16 now (``BANK_CREDITS`` 8) and is set to an even value from 8 to 32 after the
-first synthesis. ``ID[15:8]`` reads it.
+``QUEUE_DEPTH`` is 32 and ``BANK_CREDITS`` 16. ``ID[15:8]`` reads the depth.
 
 Register ring
 =============
@@ -431,9 +436,11 @@ Flit
 Nodes 0 to 7 are the slices whose ``slice_id`` equals the number, node 8 is the top's registers, and
 nodes 9 to 15 are outside this block. The flit travels from the ring pins through ``ring_head``
 (node 8), then slices 0 to 7, and back out through ``ring_head``. A flit that is not for a node, or
-already has ack = 1, leaves that node one ring cycle later unchanged. A flit passes from
-``ring_in`` to ``ring_out`` in 27 ring cycles (one pin register, node 8, three cycles per slice, one
-output register). An access adds the handshake at its node, about three ring cycles by our count.
+already has ack = 1, leaves that node one ring cycle later unchanged. A passing flit crosses 27
+ring registers: the pin register, node 8, three per slice and the output register. A flit sampled
+from ``ring_in`` at ring edge n is driven on ``ring_out`` from edge n+26. The testbench's
+``core_reset`` run measured 26 ring cycles for a flit past every node and 29 for a read of slice 3,
+so the handshake at a node adds about three ring cycles.
 
 Master rule
 -----------
@@ -457,6 +464,9 @@ while it holds it.
 3. When the ring side sees the synchronized acknowledge, it forwards the flit with ack = 1, error as
    the core domain reported, and for a read the read data (a write keeps its data). It drops the
    request and starts no new one until the acknowledge has fallen again.
+
+For seven ring cycles after a ring reset, and after the node sees its core domain leave reset, the
+node raises no request. An access that arrives in that time is held and performed afterwards.
 
 An index with no register is answered with ack = 1 and error = 1 and writes nothing. Every error
 answer carries the incoming data unchanged.
@@ -508,18 +518,18 @@ Slice registers (node = ``slice_id``)
      - ``CANDIDATES``
      - ro
      - 0
-     - candidates pushed into the candidate queue
+     - candidates pushed into the candidate queue, 0, 1 or 2 per lookup
    * - 5
      - ``DROPPED``
      - ro
      - 0
      - qualifying strides among the nearest two of a lookup that found no room in the candidate
-       queue
+       queue, 0, 1 or 2 per lookup
    * - 6
      - ``ID``
      - ro
-     - 0x0000_10nn
-     - [2:0] ``slice_id``. [15:8] ``QUEUE_DEPTH`` (0x10 now).
+     - 0x0000_20nn
+     - [2:0] ``slice_id``. [15:8] ``QUEUE_DEPTH`` (0x20).
    * - 7 to 31
      -
      -
@@ -563,6 +573,16 @@ Top registers (node 8)
      -
      -
      - answered with error
+
+The channel registers are kept in the ports and copied beside node 8, so their accesses take effect
+late by a fixed number of core cycles, counted from the core edge of the access:
+
+* a ``CHAN_CFG[c]`` write takes effect in the port three core cycles after the access, and a
+  ``CHAN_STAT[c]`` bit 8 clear likewise,
+* a ``CHAN_STAT[c]`` read shows the port as it was two cycles before the access,
+* a drop is counted in ``CHAN_DROP[c]`` about four cycles after the staging head was popped.
+
+A ring access takes many core cycles, so an access that follows a write on the ring always sees it.
 
 Where requests meet
 ===================
@@ -626,15 +646,17 @@ order is free. "Free" means that the bench must accept every order.
      - Issue pauses until ``outstanding < limit``. Nothing is cancelled, and a request already in
        the port register still goes out.
    * - ``CHAN_CFG`` written while the port issues
-     - Decisions from the cycle after the write's core edge use the new limit and marks.
+     - Decisions from the third core cycle after the access use the new limit and marks. Earlier
+       ones use the old values.
    * - ``CTRL.cand_en`` written while lookups run
      - Lookups that start after the write's core edge use the new value. The up to five lookups
        then in L0 to L4 may use either.
    * - a ring access during traffic
-     - A write takes effect at its core edge. A read returns the value at its core edge, a snapshot
-       of counters and ``STATUS`` that keep running. Two registers read one after the other are not
-       a consistent pair.
-   * - a ``CHAN_STAT`` write 1 to clear in the cycle the error sets
+     - A slice register write takes effect at its core edge, and a slice register read returns the
+       value at that edge, a snapshot of counters and ``STATUS`` that keep running. Top registers
+       take the delays given under the top registers. Two registers read one after the other are
+       not a consistent pair.
+   * - a ``CHAN_STAT`` write 1 to clear in the cycle the error sets in the port
      - The set wins and bit 8 stays 1.
    * - a ring access while the core domain is in reset
      - Answered at once with ack = 1 and error = 1, data unchanged, nothing performed.
@@ -643,7 +665,7 @@ order is free. "Free" means that the bench must accept every order.
        the reset, so an access is performed at most once.
    * - a ring access within about four ring cycles of a core reset release
      - Either answer is correct: an error (the node still sees the reset) or the access performed.
-       Later accesses are performed.
+       Later accesses are performed, after the node's seven ring cycles of settle time.
    * - a ring access during a ring reset
      - The flit is lost and ``ring_out_valid`` stays 0. An access whose flit was in the block when the
        ring reset began may have been performed. The master repeats it after the reset.

@@ -35,6 +35,14 @@ The sustained rate is four demands in and up to eight prefetches out per cycle. 
 one lookup in the slice that owns its zone, and a lookup gives zero, one or two prefetch
 candidates.
 
+The rate of four demands per cycle holds for traffic whose consecutive demands on a lane spread
+over slices and banks, as the interleaved misses of many cores do. A bank starts at most one
+lookup every two cycles and a lane is served in order, so a run of demands on one lane to one slice
+and bank proceeds at that bank's rate of one every two cycles, as one hot zone does. The workload
+run of the testbench interleaves 32 streams per lane and measured 4,000 demands and 4,177
+prefetches per 1,000 cycles against the required 3,960 demands (slice sign-off run on commit
+``8677ddb``).
+
 Data flow
 =========
 
@@ -122,16 +130,18 @@ SRAM. The top's stages on the way in and out are listed too, since they set the 
      - top
      - grant against the credit pools, launch registers (per-slice valid mask, the four addresses,
        ``dmd_first``)
+   * - launch
+     - top
+     - one copy of the launch registers per slice column (``g_dmd_launch[0]`` to ``[3]``), placed
+       under the column, each driving only slices i and i+4
    * - S0
      - slice
      - port registers for demands, credits and resets
-   * - S1
-     - slice
-     - write up to four demands into the bank queues in grant order (skipped by a bypass)
    * - L0
      - slice
-     - pick the bank that may start, then its oldest entry (or the S0 demand by bypass), drive the
-       tag SRAM read, return one demand credit of that bank
+     - in the cycle after S0: write up to four demands into the bank queues in grant order, pick the
+       bank that may start, then its oldest entry (or the S0 demand by bypass), drive the tag SRAM
+       read, return one demand credit of that bank
    * - L1
      - slice
      - tag data out, compare both ways, choose hit or victim way, new ages, drive the map SRAM
@@ -180,10 +190,11 @@ Cycles s+2 and s+4 are free.
   different zones, so results do not depend on this choice.
 * A single hot zone runs at one lookup every two cycles, the rate of its bank.
 
-A demand that arrives in S0 for a bank whose queue is empty may start in L0 in the next cycle
-without being written into the queue. It then counts as that bank's oldest entry, so the rules above
-apply unchanged, and it is written into the queue only if its bank does not start. Of several
-demands for one bank in one cycle, only the first in grant order can bypass.
+A demand for a bank whose queue is empty starts in its own L0 cycle, straight from the S0
+registers (bypass). It counts as that bank's oldest entry, so the rules above apply unchanged. It
+is still written into the queue at the read pointer and popped at the same edge when its bank
+starts, so the pointers, the ``STATUS`` counts and the credit return need no special case. Of
+several demands for one bank in one cycle, only the first in grant order can bypass.
 
 Hit, victim and ages
 --------------------
@@ -303,6 +314,13 @@ ring_head
 heads the daisy chain through slices 0 to 7 and back out. Each slice learns its node number from
 the ``slice_id`` strap that the top ties to i for ``u_slice<i>``.
 
+The channel registers live in the ports, so that no register path crosses the strip in one cycle.
+Each ``chan_port`` holds its own limit, marks and error bit and applies a write bus that
+``ring_head`` drives from registers one cycle after the access, through one relay register per half
+of the strip. Reads are answered from registers beside node 8: a second copy of the configuration
+written from the same bus, and the outstanding counts, error bits and drop counts, each arriving
+through a relay register. The interface specification gives the resulting delays.
+
 Credits
 =======
 
@@ -322,8 +340,9 @@ our count from grant or send to the first decision that can use the returned cre
    * - demand, top to slice
      - pool per slice and bank, 0 after core reset, filled to ``BANK_CREDITS`` by the slice
      - a lookup of that bank starts in L0 (from the queue or by bypass)
-     - a 5-cycle loop, so 8 credits carry 1.6 demands per cycle per bank against a bank rate of
-       one per two cycles, and the bank queue (depth ``BANK_CREDITS``) never overflows
+     - a loop of about seven cycles with the launch copy, so 16 credits carry about 2.3 demands
+       per cycle per bank against a bank rate of one per two cycles, and the bank queue (depth
+       ``BANK_CREDITS``) never overflows
    * - candidate, slice to top
      - per slice lane, ``STAGE_DEPTH`` (3) after core reset
      - the top pops that lane's staging head (taken or dropped)
@@ -360,9 +379,14 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released with no relation
 to either clock. Each enters its own domain at the top through a two-flop synchronizer
-(``pf_sync2``), is registered once more per slice and drives the slice's pin. The slice registers it
-once again at its pin and uses that as its synchronous reset. So a slice leaves reset two cycles of
-its clock after the top's logic does, never earlier.
+(``pf_sync2``). The synchronized core reset is registered once per top unit and per slice column,
+and once more inside each unit and at each slice pin, so no reset net crosses the die in one cycle.
+The top's units leave core reset two cycles after the synchronizer, the slice pins two cycles after
+it, and the slice logic, behind its own port register, three. ``dmd_ready`` and ``pf_valid`` take
+the unit's reset input, a cycle ahead of the unit's copy, so both fall within four core cycles of
+the reset pin. The synchronized ring reset drives ``ring_head`` directly and is registered once per
+slice pin, and the slice registers it again. A slice therefore leaves either reset after the top's
+logic does, never earlier.
 
 A core reset alone resets every core-domain flop of both levels:
 
@@ -374,15 +398,23 @@ A core reset alone resets every core-domain flop of both levels:
 * the ring side keeps running, and a node answers every access with ``ack = 1, error = 1`` while
   it sees its core domain in reset, and completes an access already handed over with the error.
 
-By our count the first demand is granted about 136 core cycles after the release of
-``core_rst_n``. Four cycles pass before the slices' logic leaves reset, 128 go to the tag clear, and
-a few more bring the first credit to the pool. ``dmd_ready`` rises about three cycles after the release, so demands
-offered earlier wait in the skids.
+By our count from the RTL, not measured, the first demand is granted about 137 core cycles after
+the release of ``core_rst_n``. Five cycles pass before the slices' logic leaves reset, 128 go to the
+tag clear, and a few more bring the first credit to the pool. ``dmd_ready`` rises about four cycles
+after the release, so demands offered earlier wait in the skids.
 
 A ring reset alone clears the ring-side state of every node, the ring pin registers and any flit in
 flight. The core domain keeps running, with demand and prefetch traffic unaffected and registers
 keeping their values. A core domain whose request falls during a ring reset drops its acknowledge.
 An access whose flit was lost may or may not have been performed, and the master repeats it.
+
+After a ring reset, and after the node sees its core domain leave reset, the ring node waits seven
+ring cycles before it raises a request. A handshake cut short by either reset may still have an
+acknowledge on its way, and the wait lets that acknowledge show in the synchronizer first, so it is
+never taken for the answer to a new request. An access that arrives in that time is held and
+performed afterwards. The node's three synchronizers are not reset for the same reason: each keeps
+showing the other domain's present level through a reset of its own domain, so a stale request or
+acknowledge is seen as stale and never as a new edge.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -401,9 +433,10 @@ and one ring chain (3i and 3i+1 core, 3i+2 ring for slice i), and the top has tw
 25) and one ring chain (26), 27 chains in all on ``scan_in[26:0]`` and ``scan_out[26:0]``. The first
 stages stay out of every chain, so no chain starts or ends on a flop that may be metastable.
 ``scan_en`` drives the test enable of every clock gate, which holds the gates open during shift.
-Chains are stitched by location after the first global placement. In the RTL ``scan_out`` is tied
-to 0 and ``scan_in`` is unread. The chain lengths come from the first synthesis, and the scan shift
-simulation shifts a pattern through every chain.
+Chains are stitched by location after a first placement. In the RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unread. In the routed slice the core chains hold 1,883 and 1,882 flops and the ring
+chain 181 (slice back end, run 2). The scan shift simulation flushed a pattern through all three
+slice chains with no miss. The top's chains are not stitched yet.
 
 Clock gates (``pf_clock_gate``, an ``ICGx1_ASAP7_75t_R`` inside) cover the queues, the L2 to L4
 registers, the candidate output registers and the staging and channel queues.
@@ -414,69 +447,105 @@ Floorplan
 Die
 ---
 
-The die is a rectangle of about 570 x 285 um, twice as wide as tall. The figures below are the first
-cut, derived from the planned slice size, and are re-derived after the first synthesis.
+The die is 552.96 x 276.48 um, twice as wide as tall. The top's floorplan script sized it from the
+placed slice of 110.214 x 109.08 um (run record "Top floorplan and placement").
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 34 36
 
    * - region
      - extent (x, y in um)
      - holds
    * - south strip
-     - 0 to 570, 0 to 45
+     - 0 to 552.96, 0 to 45.36
      - top logic and the east-west wiring
    * - west column
-     - 0 to 40, 45 to 285
+     - 0 to 40.18, 45.36 to 276.48
      - ``ring_head``, scan and reset logic
    * - lower row, slices 0 to 3
-     - x = 40 + 134 i, y = 45, each 122 x 112
+     - x = 40.176 + 121.824 i, y = 45.36
      - west to east
    * - channel between rows
-     - 40 to 564, 157 to 169
+     - y = 154.44 to 166.32
      - drops to the upper row's pins
    * - upper row, slices 4 to 7
-     - x = 40 + 134 (i-4), y = 169, each 122 x 112
+     - x = 40.176 + 121.824 (i-4), y = 166.32
      - west to east
-   * - east and north margins
-     - 564 to 570, and 281 to 285
-     - top cells and grid
+   * - east column
+     - 515.86 to 552.96
+     - top cells only
+   * - north margin
+     - 275.40 to 276.48
+     - grid
 
-Channels between slices are 12 um wide, the limit of the specification. No slice touches the south
-edge. The top has only vertical M7 over a slice, so the strip carries every east-west wire, and the
-upper row's wires run north over the lower row on M7 and drop into the channel between the rows.
-Over one slice width there are about 1,900 M7 tracks, and the upper slice above needs about 360 of
-them.
+The height is the strip (45.36 um), two slices (218.16 um), the channel between the rows (11.88 um)
+and 1.08 um of margin. The width is twice that, which leaves the east column of 37.10 um. Slice
+origins step on a grid of 0.432 um across and 2.16 um up, so that every copy keeps its pins on the
+top's tracks, and the pitch is rounded down, so the channels between slices are 11.61 um and
+between the rows 11.88 um, within the 12 um limit. No slice touches the south edge. The top has
+only vertical M7 over a slice, so the strip carries every east-west wire, and the upper row's wires
+run north over the lower row on M7 and drop into the channel between the rows.
+
+The routed slice is 2.16 um taller than the placed one that these figures were derived from (see
+below), so the top's floorplan must be derived again from the routed slice before the top is
+routed. At the present pitch the channel between the rows would be 9.72 um.
 
 The strip follows the pins. Channel ports 0 to 3 sit at the west, ports 4 to 7 at the east, each
 port's logic above its own pins. The demand lanes, the clock entry, ``dmd_ingress`` and
-``cand_steer`` sit in the middle, so that fewer lanes cross each cut of the strip.
+``cand_steer`` sit in the middle, so that fewer lanes cross each cut of the strip. The four launch
+copies sit in the port regions under their slice columns, which leaves the channels above the
+middle of the strip to the demand pins' buffers.
 
 Slice
 -----
 
-The slice core is about 122 x 112 um. Each bank's tag and map SRAMs are stacked in one column, tag
-at the south end, bank 0 on the west edge and bank 1 on the east edge. The SRAMs have their pins on
-one long side, so the bank 0 column is mirrored about the y axis and both columns face their pins
-to the middle. The column is 21.6 + 84.0 = 105.6 um tall, which leaves 6.4 um of the 112 um for the
-halos at the ends and between the two macros. The pipeline sits between the columns, about 85 um
-wide, with L4 midway between the two map SRAMs, each about 42 um from it. All ports are on the
-south edge.
+The core is sized from the synthesized netlist. Its height is one SRAM column (21.6 um tag SRAM,
+2.16 um gap, 84.0 um map SRAM) rounded up to whole rows, and its width gives 54% utilization for the
+cells after the scan swap, the taps and the SRAMs. The die adds 1.08 um on the west, east and north
+and 2.16 um on the south, which puts the core edge on both the row and the M4 track grid.
 
-About 5% of the free area of the slice is kept for the ECO, as a placement blockage of 8.5 x 21.6 um
-beside each tag SRAM on its pin side, where the victim choice sits. The two regions hold 367 um2,
-5% of the 7,330 um2 that the slice leaves free at 16 entries (13,664 um2 of core, less 3,530 of
-macros and 2,800 of planned cells).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - placed slice, commit ``f846ce3``
+     - routed slice, commit ``8677ddb``
+   * - core (um)
+     - 108.054 x 105.84
+     - 106.218 x 108.00
+   * - die (um)
+     - 110.214 x 109.08
+     - 108.378 x 111.24
+   * - gap between map and tag SRAM
+     - none
+     - 2.16 um
+
+The first column comes from the slice floorplan run, the second from the slice sign-off run. The gap
+was added in the slice back end, because the router left two M4 spacing faults between the wire to
+the map SRAM's lowest pin and the tag SRAM below it when the two abutted.
+
+Bank 0's column stands on the west core edge, mirrored so that its pins face the middle, and bank
+1's on the east edge. The tag SRAMs sit flush with the south core edge. The pipeline sits between
+the columns, about 73 um wide in the routed slice, with L4 midway between the two map SRAMs.
+
+Two exclusive regions, ``eco_keepout_0`` and ``eco_keepout_1``, are kept for the ECO beside the tag
+SRAMs, where the victim choice sits. Each is 18.30 x 21.60 um, 5% of the core area outside the
+SRAMs (7,905 um2 in the placed slice), and starts 4.32 um from its tag SRAM's pin edge, which leaves
+room for the SRAM pins' buffers. They hold only tap cells through placement and routing. Filler
+cells fill them after routing, and the ECO must remove those fillers before it places its cells.
 
 Pins
 ----
 
-The south edge holds, west to east, channel groups 0 to 3, demand lanes 0 and 1, ``core_clk``,
-demand lanes 2 and 3, and channel groups 4 to 7. ``core_clk`` is pin 269 of 537, the middle of the
-edge. The west edge holds the resets, the ring and the scan pins. The exact orders are in the
-interface specification. The slices have all their 362 pins (360 signals and the two clocks) on
-the south edge, on M5, in the middle 90 um.
+The south edge of the top holds, west to east, channel groups 0 to 3, demand lanes 0 and 1,
+``core_clk``, demand lanes 2 and 3, and channel groups 4 to 7, 21 M5 tracks apart. ``core_clk`` is
+pin 269 of 537, the middle of the edge. The west edge holds the resets, the ring and the scan pins
+on M4. The exact orders are in the interface specification. The slices have all their 362 pins
+(360 signals and the two clocks) on the south edge, on M5, two tracks apart, in the order demand
+lanes, credits with ``core_rst_n`` and ``core_clk``, candidate lanes, ring with ``ring_rst_n`` and
+``ring_clk``, scan and ``slice_id``.
 
 Power grid and layers
 =====================
@@ -502,39 +571,62 @@ each level's IR check.
 Sizes and margins
 =================
 
-Figures in this section are planned or derived by hand, and none of them comes from a synthesis,
-placement or sign-off run. The first synthesis replaces the planned cell counts and the queue depth, placement
-and routing replace the slack and congestion estimates, and each replaced figure then names its run.
+Each figure in this section names the run that made it. The planned figures that runs have
+replaced are kept beside them. Figures that rest on the SRAM views are estimates, because the views
+are typical only.
 
 Cells and queue depth
 ---------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 14 18 38
 
    * - item
      - planned
-     - replaced after
-   * - slice cells
-     - 22,000
-     - first synthesis
-   * - top cells
-     - 14,000
-     - first synthesis
-   * - total cells as placed
-     - about 190,000
-     - first placement
+     - measured
+     - run
    * - ``QUEUE_DEPTH`` (demand and candidate entries per slice)
-     - 16
-     - set in 8 to 32, even, after the first synthesis
+     - 16, set in 8 to 32
+     - 32
+     - first synthesis, set in commit ``f846ce3``
+   * - slice cells, synthesized
+     - 22,000
+     - 14,547
+     - slice sign-off run, commit ``8677ddb`` (14,472 at ``de7a228``)
+   * - slice cells, routed
+     - 
+     - 19,252
+     - slice sign-off run, taps, fillers and decaps aside
+   * - top cells, synthesized
+     - 14,000
+     - 30,831
+     - top placement after the RTL changes, commit ``9bf6b8e``
+   * - top cells, placed
+     - 
+     - 46,011
+     - same run, with the placer's slew and capacitance repair only
+   * - total, synthesized
+     - 
+     - about 147,000
+     - eight slices and the top, as above
+   * - total, slices routed and top placed
+     - about 190,000
+     - about 200,000
+     - as above
    * - top storage on the candidate path
      - 4,312 flops
+     - 4,776 registers
      - first synthesis
 
-The top's candidate path holds 16 staging FIFOs of 3 x 43 bits (2,064 flops), eight channel queues
-of 4 x 40 bits (1,280), eight port buffers of 2 x 40 bits (640) and eight port registers of 41 bits
-(328). The pin registers, skids, launch registers, pools, registers and ring come on top of that.
+A slice grows by about 250 cells per queue entry, so no accepted depth comes near the planned 22,000
+cells, and 32 is the depth nearest it. The top is about twice its plan, and ``cand_steer`` alone
+holds 16,629 cells and 3,696 registers (first synthesis). Both levels take the measured counts,
+which are neither padded nor cut. From synthesis to the routed slice the count grows by about 4,700
+cells, mostly hold buffers on the scan links (2,182 at the clock tree and 646 at global route in the
+slice back end's run 2) and repair buffers. The placed top's repair added about 15,700 buffers on the
+long strip wires. The top's clock tree, hold repair and routing are not yet counted.
+
 The peak rate does not depend on the queue depth, because L4 chooses only what fits.
 
 Area
@@ -542,44 +634,47 @@ Area
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 24 30
 
    * - item
-     - 16 entries
-     - 32 entries
+     - area (um2)
+     - run
    * - map SRAMs, 2 x 16.72 x 84.0 um
-     - 2,809 um2
-     - 2,809 um2
+     - 2,809
+     -
    * - tag SRAMs, 2 x 16.72 x 21.6 um
-     - 722 um2
-     - 722 um2
+     - 722
+     -
    * - macros per slice
-     - 3,530 um2
-     - 3,530 um2
-   * - cells per slice (planned)
-     - 2,800 um2
-     - 3,750 um2
-   * - slice core at 54% utilization
-     - 11,720 um2
-     - 13,480 um2
-   * - first-cut slice, 122 x 112 um
-     - 13,664 um2 (46%)
-     - 13,664 um2 (53%)
-   * - die, 570 x 285 um
-     - 162,450 um2
-     - 162,450 um2
-
-The first-cut slice holds 32-entry queues at 54% and shrinks if the first synthesis sets a smaller
-depth. Its height follows from the SRAM column (105.6 um) and its width from the two columns plus
-the pipeline. The die is four slices and three channels wide (524 um) plus the 40 um west column and
-a 6 um margin, and two slices and a channel tall (236 um) plus the 45 um strip and a 4 um margin.
+     - 3,531
+     -
+   * - slice cells and taps at the floorplan
+     - 2,685
+     - slice floorplan run
+   * - slice core, 108.054 x 105.84 um
+     - 11,436 (54.0%)
+     - slice floorplan run
+   * - cells, taps and SRAMs placed
+     - 6,359 (55.6%)
+     - slice floorplan run
+   * - cells, taps and SRAMs routed
+     - 6,680 (58%)
+     - slice back end, run 2
+   * - slice die as routed, 108.378 x 111.24 um
+     - 12,056
+     - slice sign-off run
+   * - die, 552.96 x 276.48 um
+     - 152,882
+     - top floorplan run
 
 Strip wiring
 ------------
 
-By hand count the busiest cut of the strip carries about 984 east-west wires. A 30 um strip would
-offer about 821 horizontal tracks after derating, and the 45 um strip offers about 1,230, so the cut
-is about 80% full. The top's global route gives the measured overflow and congestion map.
+By hand count the busiest cut of the strip carries about 984 east-west wires, against about 1,230
+horizontal tracks after derating in a 45 um strip, so the cut is about 80% full. The strip as built
+is 45.36 um. The top's global route has not been recorded yet, so the overflow is not known. The
+placer's congestion estimate of the top is highest over ``cand_steer`` in the middle of the strip
+and along the channel between the rows.
 
 Pins
 ----
@@ -603,15 +698,18 @@ Pins
      - demand 166, candidates 88, credits 4, ring 90, scan 7, resets 2, strap 3, clocks 2
      - 360 signals + 2 clocks
 
-The south edge gives about 1.06 um per pin and the west edge about 1.9 um. A slice's 362 pins at a
-pitch of 0.24 um (five M5 tracks) take about 87 um of its 122 um edge.
+The floorplan check passed on the placed DEF of both levels: 537 south pins in the controller order
+and 148 west pins at the top, 362 of 362 slice pins on the slice's south edge.
 
 Latency
 -------
 
 The latency counts from the edge at which a demand's handshake happens to the edge at which the
 controller samples the ``pf_valid`` of its first prefetch, without contention (queues empty, ports
-open, throttle open). The planned count is 12 cycles against the limit of 14.
+open, throttle open). The limit is 14 cycles. The plan counted 12. The launch copies added one
+register, so the count is 13, of which the top holds six registers (D1, D2, the launch copy,
+staging, channel queue, port register) and the slice seven (S0, the tag SRAM read of L0, L1, L2,
+L3, L4, C1).
 
 .. list-table::
    :header-rows: 1
@@ -624,31 +722,32 @@ open, throttle open). The planned count is 12 cycles against the limit of 14.
    * - 1
      - launch registers (D2)
    * - 2
-     - slice port registers (S0)
+     - launch copy of the slice's column (``g_dmd_launch[i]``)
    * - 3
-     - tag SRAM read of the bypassed demand (L0)
+     - slice port registers (S0)
    * - 4
-     - map SRAM read and tag write (L1)
+     - tag SRAM read of the demand, by bypass from S0 (L0)
    * - 5
-     - map read data register (L2)
+     - map SRAM read and tag write (L1)
    * - 6
-     - merged row and stride results (L3)
+     - map read data register (L2)
    * - 7
-     - map write and candidate queue (L4)
+     - merged row and stride results (L3)
    * - 8
-     - candidate output register, ``cand_valid`` (C1)
+     - map write and candidate queue (L4)
    * - 9
-     - staging FIFO
+     - candidate output register, ``cand_valid`` (C1)
    * - 10
-     - channel queue
+     - staging FIFO
    * - 11
-     - port register, ``pf_valid`` asserted
+     - channel queue
    * - 12
+     - port register, ``pf_valid`` asserted
+   * - 13
      - controller samples ``pf_valid``
 
-A demand that does not bypass adds the S1 queue write and its wait in the bank queue. The two
-cycles of margin cover one added register, for example on the wires to the upper row, with one cycle
-left. The bench run ``latency`` measures the figure.
+The testbench's ``latency`` run measured 13 cycles (slice sign-off run, commit ``8677ddb``). A
+demand that does not bypass adds its wait in the bank queue. One cycle of margin is left.
 
 Timing
 ------
@@ -659,84 +758,47 @@ nets carry 5% on-chip variation, early and late. The SRAM views are typical only
 delay and check carries a further 10% (clock to output 218 ps becomes 240 ps, setup 50 ps becomes
 55 ps) at every corner, and every figure resting on them is an estimate.
 
-Two paths bind. The tables give our estimates by hand at SS, with uncertainty and variation.
+Two paths were expected to bind: L1 (tag read, 26-bit compare, hit and victim choice, map read
+address) and L3 to L4 (merge, rotation and stride tests in L3, nearest pick and map write in L4). We
+estimated about 640 ps for L1 and about 670 ps each for L3 and L4 by hand. L3 and L4 together would
+take about 1.1 ns, so the register between them stays. The slice's measured slack is this.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 22 12 26
 
-   * - L1: tag read to map read address
-     - ps
-   * - tag SRAM clock to output, with 10%
-     - 240
-   * - wires from the SRAM pins into the pipeline
-     - 35
-   * - 26-bit tag compare and valid, both ways
-     - 150
-   * - hit and victim choice
-     - 55
-   * - ``{set, way}`` select and drive to 8 map SRAM address pins
-     - 60
-   * - map SRAM setup, with 10%
-     - 55
-   * - 5% variation on 300 ps of cells and wires
-     - 15
-   * - setup uncertainty
-     - 30
-   * - total (range 630 to 690)
-     - 640
+   * - path
+     - stage
+     - slack (ps)
+     - run
+   * - L4 stride choice to map SRAM write data
+     - placed, ideal clocks
+     - +51.3
+     - slice floorplan run
+   * - bypass pick from S0 into L1
+     - placed, ideal clocks
+     - +52.9
+     - slice floorplan run, ``de7a228``
+   * - tag SRAM address
+     - placed, ideal clocks
+     - +117.8
+     - slice floorplan run, ``de7a228``
+   * - worst ``core_clk`` setup
+     - routed, extracted
+     - +91.4
+     - slice back end, run 2
+   * - worst setup, SS (``LOOKUPS`` counter)
+     - signed off
+     - +40.5
+     - slice sign-off run
+   * - worst hold, FF
+     - signed off
+     - +9.3
+     - slice sign-off run
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - L3: merge and stride tests
-     - ps
-   * - L2 register clock to output
-     - 45
-   * - in-flight ``{set, way}`` compare and hit
-     - 70
-   * - select fan-out to 128 bits and merge
-     - 110
-   * - rotation about the demand line (six mux levels)
-     - 200
-   * - 32 stride tests
-     - 80
-   * - wires across the pipeline
-     - 80
-   * - register setup
-     - 25
-   * - 5% variation and setup uncertainty
-     - 61
-   * - total (range 650 to 720)
-     - 671
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - L4: nearest pick and map write
-     - ps
-   * - L3 register clock to output
-     - 45
-   * - nearest two of 32, limited by the free entries
-     - 200
-   * - decode of the chosen lines and the demand line into 64 line positions
-     - 140
-   * - new row select
-     - 30
-   * - buffers and wires to the map SRAM data pins, about 42 um each way
-     - 140
-   * - map SRAM setup, with 10%
-     - 55
-   * - 5% variation and setup uncertainty
-     - 58
-   * - total (range 650 to 720)
-     - 668
-
-L3 and L4 together would take well over one period, so the register between them stays. The slack
-of each binding path is about 0.3 ns by these estimates. Placed slack comes from the first placement
-of the slice.
+The paths into and out of the SRAMs are estimates. The top's placed worst slack is -190.1 ps, on
+register-to-register hops of 200 to 300 um along the strip (top placement after commit ``9bf6b8e``).
+Flat timing across both levels has not been run.
 
 The port budgets are these.
 
@@ -789,12 +851,17 @@ the hold uncertainty plus the flop's hold time, and hold buffers on input ports 
 
 Every slice port is registered on both sides. The slice keeps 0.35 ns of each core port, the pin to
 its port register or its output register to the pin. The top has 0.65 ns for the wire between the
-top's register and the slice pin, up to about 350 um from mid-strip to the outer slices of the
-upper row. The slice's ring registers
-sit at its pins, so their ports take the same 0.65 ns outside delay. The top times its ring wires
-between slices, up to about 530 um from slice 3 to slice 4, against the full 5.0 ns with the
-slice's timing views. Flat timing across both levels with extracted parasitics, in all eight slice
-contexts, gives the measured figures.
+top's register and the slice pin. The launch copies sit under their slice column, so no launch wire
+crosses the strip. The slice's ring registers sit at its pins, so their ports take the same 0.65 ns
+outside delay. The top times its ring wires between slices, up to about 530 um from slice 3 to
+slice 4, against the full 5.0 ns with the slice's timing views. The ``slice_id`` strap is a constant
+tie, so it has no budget and no hold check, and its paths into the ring node are bounded at 1.0 ns
+from the pin without clock latency. A budget from the mean clock arrival would charge the slice's
+insertion delay against that bound.
+
+In the routed slice the insertion delay of ``core_clk`` is 265 ps at SS and 139 ps at FF (slice back
+end, run 2), and the port registers lie within 24.4 ps of their mean arrival at SS (slice sign-off
+run, limit 50 ps).
 
 IR drop and power
 -----------------
@@ -803,18 +870,22 @@ The static drop on each rail is at most 3% of the supply, shared as 1% in the sl
 top, because the drops of the two levels add. At TT, 0.70 V, that is 7 mV in the slice and 14 mV at
 the top.
 
-SRAM power is taken as 3.0 mW per 256x128 macro and 1.5 mW per 128x64 macro, so a
-slice carries 2 x 3.0 + 2 x 1.5 = 9 mW of SRAM and the eight slices 72 mW. The top's IR analysis
-counts each slice as one load of that slice's own total power, its SRAMs at these figures plus its
-logic at the workload's activity as given by the slice's power run, and the top grid is sized for
-eight such loads. Until that run exists we plan 10 mW of logic per slice, so a slice load is about
-19 mW and the eight about 152 mW. With the top's own logic planned at 8 mW, the top grid carries
-about 160 mW, or 230 mA at 0.70 V, and each slice grid about 27 mA. These are planned figures,
-which the slice's power run and the top's IR check with the slice power replace.
+SRAM power is specified as 3.0 mW per 256x128 macro and 1.5 mW per 128x64 macro. The top's IR
+analysis counts each slice as one load of that slice's own total power from its sign-off run, and
+the top grid is sized for eight such loads.
+
+The slice's sign-off run on commit ``8677ddb`` gives 22.9 mW at TT on the workload run's activity,
+an estimate. The four SRAMs take 20.3 mW of it, which the sign-off forms from the specified 9 mW and
+the 11.3 mW that the kit's typical SRAM views give, and the logic and clock take 2.5 mW (10 mW was
+planned). The eight slices draw about 183 mW. With the top's own logic still planned at 8 mW, the
+top grid carries about 191 mW, or 273 mA at 0.70 V, and each slice grid about 33 mA. The same run
+gives a static drop of 0.31% (2.15 mV) on VDD in the slice against its 1% share. The top's IR check
+has not been run.
 
 Threshold voltages
 ------------------
 
 At most 35% of the cells of each level may be SLVT. Flops and clock buffers are RVT. SLVT is meant
-for the L1, L3 and L4 paths and the port paths. The share per level is reported after the first
-synthesis and again after routing.
+for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SLVT in the slice and
+11.3% in the top, and the placed top after the RTL changes holds 7.1%. The share after routing has
+not been reported.
