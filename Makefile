@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 
 # CONTENT STAMPS
@@ -38,7 +39,7 @@ test-slice:
 
 .PHONY: mutants
 mutants:
-	signoff run signoff/oxlip_pf.toml --only mutants --out $(BUILD)/signoff/mutants-oxlip_pf
+	signoff run signoff/oxlip_pf.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants-oxlip_pf
 
 -include tools/synth.mk
 -include tools/four_state.mk
@@ -75,7 +76,7 @@ check-floorplan-slice-def:
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= model four-state test-top test-slice synth-slice eqcheck-slice place-slice check-floorplan-slice \
+CI_STEPS ?= model four-state test-top test-slice mutants synth-slice eqcheck-slice place-slice check-floorplan-slice \
   check-floorplan-bad synth-top early-slice early-top
 .PHONY: ci
 ci:
