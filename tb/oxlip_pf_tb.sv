@@ -1202,7 +1202,12 @@ module oxlip_pf_tb;
     longint to_cycle;
     longint demand_rate;
     watchdog_cycles = 40000;
-    open_ports(32);
+
+    // Controllers quick enough that no channel queue fills, so the prefetches must match the file exactly.
+    for (int c = 0; c < CHANNELS; c++) begin
+      credit_base[c] = 6;
+    end
+    open_ports(48);
     load_case("workload");
     drain(100);
     from_cycle = accepted[0].cycle + 500;
