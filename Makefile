@@ -75,6 +75,18 @@ check-floorplan-slice-def:
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
+# SIGN-OFF
+# Each level is rebuilt to GDS, then judged whole by the sign-off command, then by the project's own checks
+# that the command does not make. The top's layout beyond placement is not in the flow yet, so its target
+# stops at the checks that its placed database and netlist allow.
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top own-checks
+signoff-slice: views-slice
+	signoff run signoff/pf_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pf_slice
+signoff-top: place-top
+	signoff run signoff/oxlip_pf.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/oxlip_pf
+own-checks: four-state scan-sim-slice scan-sim-slice-bad check-floorplan check-floorplan-bad
+
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= model four-state test-top test-slice mutants synth-slice eqcheck-slice place-slice check-floorplan-slice \
   check-floorplan-bad synth-top early-slice early-top
