@@ -18,7 +18,8 @@ SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .* not found|STA-0473
 # The slice's layout runs on its own SDC, which leaves the scan enable free (flow/pf_slice/pf_slice.sdc).
 SLICE_SDC ?= flow/pf_slice/pf_slice.sdc
 SLICE_SDC_PARTS ?= constraints/pf_slice.shared.sdc
-TOP_SDC ?= constraints/oxlip_pf.func.sdc
+# The top's layout runs on its own SDC too, which leaves the scan enable free (flow/oxlip_pf/oxlip_pf.sdc).
+TOP_SDC ?= flow/oxlip_pf/oxlip_pf.sdc
 TOP_SDC_PARTS ?= constraints/oxlip_pf.shared.sdc
 
 define level_dirs
@@ -33,7 +34,7 @@ $(eval $(call level_dirs,TOP,oxlip_pf))
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
-  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_RESULTS)
+  SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: floorplan place floorplan-slice place-slice floorplan-top place-top check-floorplan
 floorplan: floorplan-slice floorplan-top
@@ -138,12 +139,14 @@ $(SLICE_RESULTS)/pf_slice.lef: $(SLICE_RESULTS)/3_place.def
 	$(SLICE_FLOW) ABSTRACT_SOURCE=3_place do-generate_abstract
 
 # TOP
+# The top takes the slice's routed hand-off views: abstract, GDS and a timing model per corner.
+TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/pf_slice,.lef .gds _slow.lib _fast.lib)
 STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/flow.mk flow/oxlip_pf/config.mk \
   flow/scripts/top_size.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl \
-  flow/scripts/top_pdn.tcl flow/scripts/floorplan_done.tcl
-$(call content_stamp,top-floorplan): $(TOP_NETLIST) $(TOP_SDC)
+  flow/scripts/top_pdn.tcl flow/scripts/floorplan_done.tcl $(TOP_SLICE_VIEWS)
+$(call content_stamp,top-floorplan): $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_VIEWS)
 
-$(TOP_RESULTS)/2_floorplan.def: $(call content_stamp,top-floorplan) $(SLICE_RESULTS)/pf_slice.lef
+$(TOP_RESULTS)/2_floorplan.def: $(call content_stamp,top-floorplan)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -153,9 +156,41 @@ $(TOP_RESULTS)/2_floorplan.def: $(call content_stamp,top-floorplan) $(SLICE_RESU
 	. $(TOP_RESULTS)/floorplan.vars && export DIE_AREA CORE_AREA TOP_SLICE_ORIGIN TOP_SLICE_PITCH && \
 	  $(TOP_FLOW) do-floorplan
 
-STAMP_FILES_top-place = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_regions.tcl flow/scripts/place_done.tcl
+STAMP_FILES_top-place = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_regions.tcl flow/scripts/place_done.tcl \
+  flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_repair.tcl
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/2_floorplan.def $(call content_stamp,top-place)
 	$(TOP_FLOW) do-place
+
+# TOP CLOCK TREE, ROUTING AND FINISH
+# As for the slice: global routing stands alone, so that overflow, congestion and timing are judged before the
+# detailed route, and each stage writes its DEF. The GDS merges the slice's GDS.
+.PHONY: cts-top grt-top route-top final-top gds-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb $(PNR_DIR)/oxlip_pf_grt_congestion.png
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.def
+gds-top: $(TOP_RESULTS)/6_final.gds $(PNR_DIR)/oxlip_pf_routed.png
+
+STAMP_FILES_top-cts = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) flow/scripts/top_cts_prepare.tcl \
+  flow/scripts/top_cts_done.tcl flow/scripts/top_clock_report.tcl flow/scripts/clock_report.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def $(call content_stamp,top-cts)
+	$(TOP_FLOW) do-cts
+
+STAMP_FILES_top-grt = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_grt_done.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-grt)
+	$(TOP_FLOW) do-5_1_grt
+
+STAMP_FILES_top-route = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_route_done.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,top-route)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+STAMP_FILES_top-final = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_final_prepare.tcl \
+  flow/scripts/top_final_done.tcl
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top-final)
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(TOP_FLOW) do-gds
 
 # PICTURES
 # The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database. The slice
@@ -165,10 +200,17 @@ $(PNR_DIR)/pf_slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/scripts/pictur
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
-$(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_RESULTS)/pf_slice.lef flow/scripts/picture.tcl
-	LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
+$(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/picture.tcl
+	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" \
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=false QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+$(PNR_DIR)/oxlip_pf_grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl
+	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$(TOP_RESULTS)/5_1_grt.def IMAGE=$@ VIEW=congestion \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/scripts/top_picture.tcl
+$(PNR_DIR)/oxlip_pf_routed.png: $(TOP_RESULTS)/6_final.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl
+	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$< IMAGE=$@ VIEW=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/top_picture.tcl
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan-slice check-floorplan-top
@@ -178,7 +220,7 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
-	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_RESULTS)/pf_slice.lef" \
+	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # SCAN SHIFT SIMULATION

@@ -2,24 +2,27 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME = oxlip_pf
 export PLATFORM = asap7
-export SDC_FILE ?= $(FLOW_DIR)/../constraints/oxlip_pf.func.sdc
+export SDC_FILE ?= $(FLOW_DIR)/oxlip_pf/oxlip_pf.sdc
 
 # LIBRARIES
-# The slice enters as a macro through the abstract and timing model of the placed slice (SLICE_VIEWS). The
-# SRAM views are read too, although no SRAM sits at this level, so that the SDC's SRAM derate finds its cells
-# as it does in sign-off, where the slices are read whole.
+# The slice enters as a macro through the hand-off views of the routed slice (SLICE_VIEWS): its abstract, its
+# GDS and a timing model per corner. The SRAM views are read too, although no SRAM sits at this level, so
+# that the SDC's SRAM derate finds its cells as it does in sign-off, where the slices are read whole.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/pf_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/pf_slice_typ.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/pf_slice.gds
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/pf_slice_slow.lib $(SRAM_LIBS)
 
 # FLOORPLAN
 # The die is sized from the slice (flow/scripts/top_size.tcl): a strip along the south edge for the top's
 # logic, two rows of four slices above it, a west column for the ring head, scan and reset logic, and twice
-# as wide as tall. Channels between slices are at most TOP_CHANNEL wide.
-export TOP_STRIP_HEIGHT = 45
+# as wide as tall. Channels between slices are at most TOP_CHANNEL wide. The strip carries all east-west
+# wiring of the top. At 45 um, global routing overflowed across the middle of the strip (2,503 nets against
+# 2,351 tracks at its busiest cut), so it is 56 um high.
+export TOP_STRIP_HEIGHT = 56
 export TOP_WEST_COLUMN = 40
 export TOP_CHANNEL = 12
 export TOP_ASPECT = 2
@@ -37,14 +40,46 @@ export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_done.tcl
 
 # PLACEMENT
+# The unit regions come first, so that the first placement, by which the scan chains are stitched, already
+# puts each unit's flops where they will stay. Setup is repaired on the global placement, ahead of the
+# detailed placement, because the strip's long hops otherwise carry only slew buffers.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/top_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_done.tcl
 
-# The top's scan outputs of chains 0 to 23 come from the slices, whose chains are not stitched yet, so the
-# slice model has no arc to them. They are the only endpoints that may stay unconstrained until then.
-export UNCONSTRAINED_WAIVED = ^scan_out\[([0-9]|1[0-9]|2[0-3])\]$$
+# CORNERS
+# Every step from the floorplan on times and repairs the slow and the fast corner together, each with the
+# slice's model of that corner. The SRAM views are typical only and serve both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pf_slice_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pf_slice_fast.lib $(SRAM_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# RVT buffers, clock wires estimated on M5. The tree builder balances each slice's clock pin against the
+# insertion delay in the slice's model. The skew bound keeps it from trading skew for slack, which would
+# spread the port registers around their mean arrival. TOP_SLICE_INSERTION is the slice's own mean insertion
+# delay of core_clk in ps per corner, from the slice's routed run, for the clock report only.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_done.tcl
+export TOP_SLICE_INSERTION = slow 265.0 fast 139.1
+
+# ROUTING
+# Clock nets stay on M5 to M7, as the tree was built for. On the platform's lowest clock layer, M4, the
+# congested strip pushed them onto detours, and the top's registers spread over 275 ps at global route.
+export MIN_CLK_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_done.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_done.tcl

@@ -36,14 +36,19 @@ foreach channel { 4 5 6 7 } {
 }
 
 # WEST EDGE, SOUTH TO NORTH
-set west [list ring_clk ring_rst_n]
+# The scan ports of the east slices are core clock paths of 500 um and more, with the demand pins' budget in
+# the functional mode, so each slice row's scan pins stand at the end of the edge nearest that row: the lower
+# row's (chains 0 to 11) and the top's own at the south end, the upper row's (chains 12 to 23) at the north
+# end. The ring pins, with 2.5 ns budgets, take the middle beside the ring head.
+set west [list core_rst_n scan_en {*}[bus_bits scan_in 0 11] {*}[bus_bits scan_out 0 11] \
+  {*}[bus_bits scan_in 24 26] {*}[bus_bits scan_out 24 26] ring_clk ring_rst_n]
 foreach side { in out } {
   foreach flag { valid write ack error } {
     lappend west ring_${side}_$flag
   }
   lappend west {*}[bus_bits ring_${side}_addr 0 8] {*}[bus_bits ring_${side}_data 0 31]
 }
-lappend west core_rst_n scan_en {*}[bus_bits scan_in 0 26] {*}[bus_bits scan_out 0 26]
+lappend west {*}[bus_bits scan_in 12 23] {*}[bus_bits scan_out 12 23]
 
 # EVERY SIGNAL PORT EXACTLY ONCE
 set order [concat $south $west]

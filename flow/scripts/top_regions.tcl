@@ -42,18 +42,28 @@ foreach inst [$block getInsts] {
 set strip_south [$core yMin]
 
 # DEMAND AND CANDIDATE LOGIC
-# Ingress and candidate steering share the middle of the strip, over the demand pins and the core clock.
-lassign [pin_span $block {dmd_valid[0]} {dmd_addr[159]}] middle_west middle_east
+# Ingress and candidate steering share the middle of the strip, over the demand pins and the core clock, and
+# take the inner halves of the spans of channel ports 3 and 4 as well. Over the demand pins alone they filled
+# their region to the placement density, and global routing overflowed there.
+lassign [pin_span $block {pf_valid[3]} {pf_occ[15]}] port3_west port3_east
+lassign [pin_span $block {pf_valid[4]} {pf_occ[19]}] port4_west port4_east
+set middle_west [expr { ($port3_west + $port3_east) / 2 }]
+set middle_east [expr { ($port4_west + $port4_east) / 2 }]
 fence $block strip_middle $middle_west $strip_south $middle_east $strip_north { u_dmd_ingress.* u_cand_steer.* }
 
 # CHANNEL PORTS
 # Each port stands over its own pins. The demand launch copy of each slice column shares the region of a
-# port under that column and nearest the middle, which leaves the channels above the middle of the strip
-# to the demand pins' buffers.
+# port under that column and nearest the middle, which leaves room in the middle of the strip to the demand
+# pins' buffers.
 set launch_copies [dict create 2 {g_dmd_launch\\\[0\\\].*} 3 {g_dmd_launch\\\[1\\\].*} \
   4 {g_dmd_launch\\\[2\\\].*} 5 {g_dmd_launch\\\[3\\\].*}]
 for { set channel 0 } { $channel < 8 } { incr channel } {
   lassign [pin_span $block "pf_valid\[$channel\]" "pf_occ\[[expr { 4 * $channel + 3 }]\]"] west east
+  if { $channel == 3 } {
+    set east $middle_west
+  } elseif { $channel == 4 } {
+    set west $middle_east
+  }
   set patterns [list u_chan_port$channel.*]
   if { [dict exists $launch_copies $channel] } {
     lappend patterns [dict get $launch_copies $channel]
@@ -63,3 +73,33 @@ for { set channel 0 } { $channel < 8 } { incr channel } {
 
 # RING HEAD
 fence $block column_ring_head [$core xMin] $strip_north $column_east [$core yMax] u_ring_head.*
+
+# CHANNELS BETWEEN THE LOWER SLICES
+# No cell stands in the three upright channels between the lower slices. Repair buffers for the upper row's
+# pins had filled them, so that those nets ran up the channels, 1,632 of them against 1,043 tracks in the
+# one between slices 0 and 1, instead of on M7 over the lower slices. The channels' taps and row ends go
+# too, since the legalizer fails on fixed cells under a blockage and no other cell needs them there.
+set lower {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "pf_slice" && [[$inst getBBox] yMin] == $strip_north } {
+    lappend lower [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+  }
+}
+set lower [lsort -integer -index 0 $lower]
+set removed 0
+for { set index 1 } { $index < [llength $lower] } { incr index } {
+  lassign [lindex $lower [expr { $index - 1 }]] - channel_west row_north
+  lassign [lindex $lower $index] channel_east
+  odb::dbBlockage_create $block $channel_west $strip_north $channel_east $row_north
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] && [[$inst getMaster] getType] in { CORE_WELLTAP ENDCAP ENDCAP_LEFT ENDCAP_RIGHT } } {
+      set box [$inst getBBox]
+      if { [$box xMax] > $channel_west && [$box xMin] < $channel_east && [$box yMax] > $strip_north \
+        && [$box yMin] < $row_north } {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 1003 "Blocked [expr { [llength $lower] - 1 }] channels between the lower slices, removing $removed taps"
