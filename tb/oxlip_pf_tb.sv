@@ -25,6 +25,8 @@ module oxlip_pf_tb;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int THROTTLE_SETTLE = 6;         // cycles from a pf_occ or mark change to the rule applying
   localparam int RING_TIMEOUT = 400;          // ring cycles
+  localparam int CORE_RESET_REACH = 4;        // core edges from core_rst_n falling to dmd_ready and pf_valid at 0
+  localparam int RING_RESET_REACH = 4;        // ring edges from ring_rst_n falling to ring_out_valid at 0
 
   // CLOCKS AND RESETS
   real  core_period_ns = 1.0;
@@ -185,13 +187,18 @@ module oxlip_pf_tb;
   endfunction
 
   // RESET TRACKING
-  bit      checks_on = 1'b0;
-  int      core_low_edges = 0;
-  int      ring_low_edges = 0;
-  longint  core_release_cycle = 0;
+  // Outputs are judged only once a reset has reached them, because the netlist may start in any state.
+  // After that the state is known, so the flags stay set through later resets.
+  bit      checks_on;
+  bit      ring_checks_on;
+  int      core_low_edges;
+  int      ring_low_edges;
+  longint  core_release_cycle;
 
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
+      phase_issues[c] = 0;
+      phase_pairs[c] = 0;
       limit_check[c] = 0;
       outstanding[c] = 0;
       credit_base[c] = 14 + 2 * c;
@@ -210,6 +217,7 @@ module oxlip_pf_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_gap_done[lane] = 1'b0;
+      lane_offer_cycle[lane] = 0;
       lane_max_wait[lane] = 0;
       lane_accepted[lane] = 0;
       lane_last_accept[lane] = 0;
@@ -234,16 +242,19 @@ module oxlip_pf_tb;
       end
       core_low_edges = 0;
     end
+    if (core_low_edges > CORE_RESET_REACH) begin
+      checks_on = 1'b1;
+    end
 
     // demand lanes
     for (int lane = 0; lane < LANES; lane++) begin
       if (checks_on && $isunknown(dmd_ready[lane])) begin
         fail($sformatf("dmd_ready[%0d] unknown", lane));
       end
-      if (core_low_edges >= 5 && dmd_ready[lane] !== 1'b0) begin
+      if (core_low_edges > CORE_RESET_REACH && dmd_ready[lane] !== 1'b0) begin
         fail($sformatf("dmd_ready[%0d] high during core reset", lane));
       end
-      taken = dmd_valid[lane] && dmd_ready[lane] === 1'b1;
+      taken = checks_on && dmd_valid[lane] && dmd_ready[lane] === 1'b1;
       if (dmd_valid[lane] && !taken) begin
         refused[lane].push_back(cycle);
       end
@@ -284,10 +295,10 @@ module oxlip_pf_tb;
       if (checks_on && $isunknown(pf_valid[c])) begin
         fail($sformatf("pf_valid[%0d] unknown", c));
       end
-      if (core_low_edges >= 5 && pf_valid[c] !== 1'b0) begin
+      if (core_low_edges > CORE_RESET_REACH && pf_valid[c] !== 1'b0) begin
         fail($sformatf("pf_valid[%0d] high during core reset", c));
       end
-      if (pf_valid[c] === 1'b1) begin
+      if (checks_on && pf_valid[c] === 1'b1) begin
         line = pf_addr[40*c +: 40];
         if ($isunknown(line)) begin
           fail($sformatf("pf_addr[%0d] unknown with pf_valid", c));
@@ -337,7 +348,6 @@ module oxlip_pf_tb;
   bit          ring_waiting = 1'b0;
   bit          ring_got = 1'b0;
   bit          ring_abort = 1'b0;
-  bit          ring_checks_on = 1'b0;
   logic        ring_got_write;
   logic        ring_got_ack;
   logic        ring_got_error;
@@ -353,13 +363,16 @@ module oxlip_pf_tb;
     end else begin
       ring_low_edges = 0;
     end
+    if (ring_low_edges > RING_RESET_REACH) begin
+      ring_checks_on = 1'b1;
+    end
     if (ring_checks_on && $isunknown(ring_out_valid)) begin
       fail("ring_out_valid unknown");
     end
-    if (ring_low_edges >= 5 && ring_out_valid !== 1'b0) begin
+    if (ring_low_edges > RING_RESET_REACH && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid high during ring reset");
     end
-    if (ring_out_valid === 1'b1) begin
+    if (ring_checks_on && ring_out_valid === 1'b1) begin
       if ($isunknown({ring_out_write, ring_out_ack, ring_out_error, ring_out_addr})) begin
         fail("ring flit with unknown control fields");
       end
@@ -536,10 +549,10 @@ module oxlip_pf_tb;
   endtask
 
   task automatic power_on();
-    core_cycles(8);
-    checks_on = 1'b1;
-    ring_checks_on = 1'b1;
-    core_cycles(40);
+    core_cycles(48);
+    if (!checks_on || !ring_checks_on) begin
+      fail("power-on reset held too short for the outputs to be judged");
+    end
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge core_clk);
@@ -2015,6 +2028,51 @@ module oxlip_pf_tb;
     drain(100);
     final_check(1'b0, 1'b1, 1'b1);
   endtask
+
+  // BENCH STATE AT TIME ZERO
+  // The netlist runs start every variable without an initial value anywhere, so each is set here.
+  initial begin
+    checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    core_low_edges = 0;
+    ring_low_edges = 0;
+    core_release_cycle = 0;
+    random_state = 64'h2545_f491_4f6c_dd1d;
+    credit_spread = 8;
+    wait_watch = 1'b0;
+    epoch = 1;
+    ring_waiting = 1'b0;
+    ring_got = 1'b0;
+    ring_abort = 1'b0;
+    ring_sent_cycle = 0;
+    ring_trip = 0;
+    inflight_done = 1'b0;
+    expected_file_total = 0;
+    inflight_ack = 1'b0;
+    inflight_error = 1'b0;
+    inflight_lost = 1'b0;
+    inflight_data = '0;
+    ring_got_write = 1'b0;
+    ring_got_ack = 1'b0;
+    ring_got_error = 1'b0;
+    ring_got_addr = '0;
+    ring_got_data = '0;
+    lookups_total = 0;
+    hits_total = 0;
+    candidates_total = 0;
+    dropped_total = 0;
+    chan_drop_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      lookups_read[s] = '0;
+      hits_read[s] = '0;
+      candidates_read[s] = '0;
+      dropped_read[s] = '0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      chan_stat_read[c] = '0;
+      chan_drop_read[c] = '0;
+    end
+  end
 
   // MAIN
   initial begin
