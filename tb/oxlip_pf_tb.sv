@@ -5,6 +5,7 @@ module oxlip_pf_tb;
   localparam int SLICES = 8;
   localparam int CHANNELS = 8;
   localparam int QUEUE_DEPTH = pf_pkg::QUEUE_DEPTH;
+  localparam int BANK_CREDITS = pf_pkg::BANK_CREDITS;
   localparam int TOP_NODE = 8;
 
   // slice registers
@@ -394,7 +395,8 @@ module oxlip_pf_tb;
 
   // One access at a time; returns ack, error and data as they came back.
   task automatic ring_access(input int node, input int index, input bit write, input logic [31:0] wdata,
-                             output logic [31:0] rdata, output bit ack, output bit error, output bit lost);
+                             output logic [31:0] rdata, output bit ack, output bit error, output bit lost,
+                             input bit send_ack = 1'b0, input bit send_error = 1'b0);
     int waited;
     @(posedge ring_clk);
     ring_got = 1'b0;
@@ -402,13 +404,15 @@ module oxlip_pf_tb;
     ring_sent_cycle = ring_cycle + 1;
     ring_in_valid <= 1'b1;
     ring_in_write <= write;
-    ring_in_ack <= 1'b0;
-    ring_in_error <= 1'b0;
+    ring_in_ack <= send_ack;
+    ring_in_error <= send_error;
     ring_in_addr <= {4'(node), 5'(index)};
     ring_in_data <= wdata;
     @(posedge ring_clk);
     ring_in_valid <= 1'b0;
     ring_in_write <= 1'b0;
+    ring_in_ack <= 1'b0;
+    ring_in_error <= 1'b0;
     ring_in_addr <= '0;
     ring_in_data <= '0;
     waited = 0;
@@ -434,7 +438,12 @@ module oxlip_pf_tb;
       fail($sformatf("ring access to node %0d index %0d came back as node %0d index %0d write %0b", node, index,
                      ring_got_addr[8:5], ring_got_addr[4:0], ring_got_write));
     end
-    if (node > TOP_NODE) begin
+    if (send_ack) begin
+      if (ack !== 1'b1 || error !== send_error || rdata !== wdata) begin
+        fail($sformatf("answered flit for node %0d index %0d changed on its way: ack %0b error %0b data %08h", node,
+                       index, ack, error, rdata));
+      end
+    end else if (node > TOP_NODE) begin
       if (ack !== 1'b0 || error !== 1'b0 || rdata !== wdata) begin
         fail($sformatf("flit for node %0d changed on its way: ack %0b error %0b data %08h", node, ack, error, rdata));
       end
@@ -1321,7 +1330,12 @@ module oxlip_pf_tb;
   endtask
 
   // R3: four lanes on one hot zone of one bank, each lane served within a bounded wait; then mixed traffic at four
+  logic [31:0] status_read;
+  bit          status_done;
+  int          status_peak [2];
+
   task automatic run_hot_zone();
+    int hot_slice;
     longint hot_count;
     longint hot_from;
     longint hot_to;
@@ -1338,7 +1352,34 @@ module oxlip_pf_tb;
       wait_watch_below[lane] = int'(hot_count);
     end
     wait_watch = 1'b1;
+
+    // bank queues of the hot slice never hold more than the bank's credits
+    hot_slice = slice_of(zone_of(lane_queue[0][0].line));
+    status_done = 1'b0;
+    status_peak = '{0, 0};
+    fork
+      begin
+        while (!lanes_empty()) begin
+          reg_read(hot_slice, REG_STATUS, status_read);
+          for (int bank = 0; bank < 2; bank++) begin
+            if (int'(status_read[8*bank+8 +: 5]) > BANK_CREDITS) begin
+              fail($sformatf("slice %0d holds %0d demands of bank %0d, %0d credits", hot_slice,
+                             status_read[8*bank+8 +: 5], bank, BANK_CREDITS));
+            end
+            if (int'(status_read[8*bank+8 +: 5]) > status_peak[bank]) begin
+              status_peak[bank] = int'(status_read[8*bank+8 +: 5]);
+            end
+          end
+        end
+        status_done = 1'b1;
+      end
+    join_none
     drain(100);
+    while (!status_done) begin
+      @(posedge ring_clk);
+    end
+    note($sformatf("slice %0d: at most %0d and %0d demands held in banks 0 and 1", hot_slice, status_peak[0],
+                   status_peak[1]));
 
     hot_from = accepted[0].cycle + 40;
     hot_to = NEVER;
@@ -1465,6 +1506,11 @@ module oxlip_pf_tb;
     measure_trip(9, pass_trip);
     measure_trip(3, slice_trip);
     note($sformatf("ring trips: %0d cycles past every node, %0d to slice 3", pass_trip, slice_trip));
+
+    // Each node's last access before the reset is a CTRL write, which must not be repeated after it.
+    for (int s = 0; s < SLICES; s++) begin
+      set_ctrl(s, 32'h0000_0081);
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       credit_base[c] = 2000;
     end
@@ -1510,6 +1556,9 @@ module oxlip_pf_tb;
       credit_base[c] = 30;
     end
     wait_tags_cleared(0, SLICES - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(s, REG_CTRL, 32'h1, "CTRL after core reset");
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       expect_reg(TOP_NODE, REG_CHAN_CFG + c, CHAN_CFG_RESET, "CHAN_CFG after core reset");
       expect_reg(TOP_NODE, REG_CHAN_STAT + c, {23'h0, sticky_expect[c], 8'h0}, "CHAN_STAT after late returns");
@@ -1710,55 +1759,59 @@ module oxlip_pf_tb;
       credit_spread = 4;
     end
     for (int j = 0; j < 16; j++) begin
-      zones_closed[j] = pick_zone(TARGET, (j / 4) % 2);
       zones_open[j] = pick_zone(TARGET, (j / 4) % 2);
     end
 
-    // ports closed: staging and channel queues full
-    for (int c = 0; c < CHANNELS; c++) begin
-      set_chan_cfg(c, 0, 8, 12);
-    end
-    set_ctrl(TARGET, 32'h0);
-    for (int t = 0; t < 32; t++) begin
+    // ports closed: staging and channel queues full, on every slice in turn
+    for (int target = 0; target < SLICES; target++) begin
       for (int j = 0; j < 16; j++) begin
-        push_demand(j % 4, line_of(zones_closed[j], t), 1'b0);
+        zones_closed[j] = pick_zone(target, (j / 4) % 2);
       end
-    end
-    wait_lanes_empty(5000);
-    core_cycles(40);
-    set_ctrl(TARGET, 32'h1);
-    reg_read(TARGET, REG_DROPPED, dropped_before);
-    burst_from = cycle;
-    for (int r = 0; r < 8; r++) begin
-      for (int j = 0; j < 16; j++) begin
-        push_demand(j % 4, line_of(zones_closed[j], 32), 1'b0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_chan_cfg(c, 0, 8, 12);
       end
-    end
-    wait_lanes_empty(5000);
-    burst_to = last_lane_start();
-    rate = kilo_rate(accepted_between(burst_from + 24, burst_to), burst_from + 24, burst_to);
-    note($sformatf("ports closed: slice %0d took %0d demands per 1000 cycles", TARGET, rate));
-    if (rate < 900) begin
-      fail($sformatf("lookups fell to %0d per 1000 cycles with the ports closed", rate));
-    end
-    core_cycles(100);
-    reg_read(TARGET, REG_DROPPED, dropped_after);
-    reg_read(TARGET, REG_LOOKUPS, lookups_now);
-    target_accepted = 0;
-    foreach (accepted[i]) begin
-      if (slice_of(zone_of(accepted[i].line)) == TARGET) begin
-        target_accepted++;
+      set_ctrl(target, 32'h0);
+      for (int t = 0; t < 32; t++) begin
+        for (int j = 0; j < 16; j++) begin
+          push_demand(j % 4, line_of(zones_closed[j], t), 1'b0);
+        end
       end
+      wait_lanes_empty(5000);
+      core_cycles(40);
+      set_ctrl(target, 32'h1);
+      reg_read(target, REG_DROPPED, dropped_before);
+      burst_from = cycle;
+      for (int r = 0; r < 8; r++) begin
+        for (int j = 0; j < 16; j++) begin
+          push_demand(j % 4, line_of(zones_closed[j], 32), 1'b0);
+        end
+      end
+      wait_lanes_empty(5000);
+      burst_to = last_lane_start();
+      rate = kilo_rate(accepted_between(burst_from + 24, burst_to), burst_from + 24, burst_to);
+      note($sformatf("ports closed: slice %0d took %0d demands per 1000 cycles", target, rate));
+      if (rate < 900) begin
+        fail($sformatf("lookups fell to %0d per 1000 cycles with the ports closed", rate));
+      end
+      core_cycles(100);
+      reg_read(target, REG_DROPPED, dropped_after);
+      reg_read(target, REG_LOOKUPS, lookups_now);
+      target_accepted = 0;
+      foreach (accepted[i]) begin
+        if (slice_of(zone_of(accepted[i].line)) == target) begin
+          target_accepted++;
+        end
+      end
+      note($sformatf("ports closed: DROPPED went from %0d to %0d", dropped_before, dropped_after));
+      if (dropped_after == dropped_before) begin
+        fail("DROPPED did not count with the candidate queue full");
+      end
+      if (lookups_now != 32'(target_accepted)) begin
+        fail($sformatf("LOOKUPS %0d, %0d demands handed to slice %0d", lookups_now, target_accepted, target));
+      end
+      open_ports(32);
+      drain(100);
     end
-    note($sformatf("ports closed: DROPPED went from %0d to %0d", dropped_before, dropped_after));
-    if (dropped_after == dropped_before) begin
-      fail("DROPPED did not count with the candidate queue full");
-    end
-    if (lookups_now != 32'(target_accepted)) begin
-      fail($sformatf("LOOKUPS %0d, %0d demands handed to slice %0d", lookups_now, target_accepted, TARGET));
-    end
-    open_ports(32);
-    drain(100);
 
     // ports open: every queued line is issued, so the map of each zone is known from what was seen
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1773,7 +1826,7 @@ module oxlip_pf_tb;
     wait_lanes_empty(5000);
     core_cycles(40);
     set_ctrl(TARGET, 32'h1);
-    dropped_before = dropped_after;
+    reg_read(TARGET, REG_DROPPED, dropped_before);
     burst_from = cycle;
     for (int r = 0; r < 8; r++) begin
       for (int j = 0; j < 16; j++) begin
@@ -1888,6 +1941,16 @@ module oxlip_pf_tb;
       set_ctrl(s, 32'h1);
       expect_reg(s, REG_CTRL, 32'h1, "CTRL back to its reset value");
     end
+    // Writes to every other index carry cand_en 0 and the spare bit, so a stray CTRL write shows.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int index = 1; index < 32; index += (index < 8 ? 1 : 8)) begin
+        ring_access(s, index, 1'b1, 32'hffff_fffe, data, ack, error, lost);
+        if (!lost && error !== (index > REG_ID)) begin
+          fail($sformatf("write of node %0d index %0d answered with error %0b", s, index, error));
+        end
+      end
+      expect_reg(s, REG_CTRL, 32'h1, "CTRL after writes to every other index");
+    end
     for (int s = 0; s < SLICES; s += 5) begin
       ring_access(s, REG_LOOKUPS, 1'b1, 32'h1234_5678, data, ack, error, lost);
       ring_access(s, REG_ID, 1'b1, 32'hffff_ffff, data, ack, error, lost);
@@ -1911,6 +1974,20 @@ module oxlip_pf_tb;
     end
     for (int node = 9; node < 16; node++) begin
       ring_access(node, node + 3, node % 2, 32'hc0de_0000 | node, data, ack, error, lost);
+    end
+
+    // flits already answered pass every node untouched and perform nothing
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      ring_access(node, REG_CTRL, 1'b1, 32'h0000_0000, data, ack, error, lost, 1'b1, node % 2);
+      ring_access(node, REG_CTRL, 1'b0, 32'hacc0_0000 | node, data, ack, error, lost, 1'b1, (node + 1) % 2);
+      ring_access(node, REG_CTRL, 1'b1, 32'h0000_0080, data, ack, error, lost, 1'b1, 1'b0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(s, REG_CTRL, 32'h1, "CTRL after answered flits passed");
+    end
+    for (int c = 0; c < 3; c++) begin
+      expect_reg(TOP_NODE, REG_CHAN_CFG + c, {16'h0, 4'(15 - c), 4'(c), 2'b00, 6'(c + 1)},
+                 "CHAN_CFG after answered flits passed");
     end
     open_ports(32);
 
@@ -2048,6 +2125,9 @@ module oxlip_pf_tb;
     ring_trip = 0;
     inflight_done = 1'b0;
     expected_file_total = 0;
+    status_read = '0;
+    status_done = 1'b0;
+    status_peak = '{0, 0};
     inflight_ack = 1'b0;
     inflight_error = 1'b0;
     inflight_lost = 1'b0;
