@@ -205,11 +205,12 @@ $(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/pf_sli
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=false QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 
-$(PNR_DIR)/oxlip_pf_grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl
-	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$(TOP_RESULTS)/5_1_grt.def IMAGE=$@ VIEW=congestion \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/scripts/top_picture.tcl
+# The congestion map draws the router's report after its last repair at global route.
+$(PNR_DIR)/oxlip_pf_grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_congestion_map.tcl
+	SLICE_LEF=$(SLICE_VIEWS)/pf_slice.lef tclsh flow/scripts/top_congestion_map.tcl \
+	  $(TOP_REPORTS)/congestion_post_recover_power.rpt $(TOP_RESULTS)/5_1_grt.def $@
 $(PNR_DIR)/oxlip_pf_routed.png: $(TOP_RESULTS)/6_final.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl
-	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$< IMAGE=$@ VIEW=routed \
+	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$< IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/top_picture.tcl
 
 # FLOORPLAN CHECK
