@@ -220,6 +220,66 @@ second set of launch registers for each half of the strip, or room for the top's
 strip would shorten them. The testbench failed 11 of its 12 runs both on the commit before these changes
 and after them, with the same failures, and the four-state reset simulation passed after them.
 
+Setup repair in placement
+-------------------------
+
+The placement now repairs setup on the global placement, before the detailed placement
+(``flow/scripts/top_place_repair.tcl``), and the slices enter through the views of the routed slice, slow and
+fast. These runs are recorded in full in ``runs/backend_top.rst``. Figures are placed worst slack at the slow
+corner with scan flops, clock gates, derates and uncertainty, in ``build/betop``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst slack (ps)
+     - TNS (ps)
+     - worst path after the step
+   * - last run above, no repair
+     - -190.1
+     - -1,038
+     - ``u_dmd_ingress.launch_addr[146]`` to ``g_dmd_launch[0].addr_q[146]``
+   * - routed slice views, free scan enable, on the global placement
+     - -362.7
+     - -61,446
+     - 
+   * - setup repair on the global placement
+     - -49.7
+     - -504
+     - 
+   * - the same after detailed placement
+     - -330.0
+     - -113,510
+     - ``u_dmd_ingress.ready_q[2]`` to ``dmd_ready[2]``
+   * - repair cells join the region they were placed in
+     - -37.1
+     - -338
+     - ``u_cand_steer.g_stage[7].read_q[1]`` to ``u_cand_steer.g_stage[7].count_q[1]``
+   * - regions before the first placement, chains ordered on it
+     - -69.7
+     - -182
+     - ``u_slice3`` to ``scan_out[9]``
+   * - scan pins at the south end of the west edge
+     - +17.4
+     - 0
+     - ``dmd_addr[22]`` to ``u_dmd_ingress.entry_q[0][40]``
+   * - lower channels blocked, wider middle region
+     - +28.1
+     - 0
+     - 
+   * - strip of 56 um, scan pins by slice row
+     - -8.6
+     - -8.6
+     - ``u_cand_steer.g_chan[2].count_q[2]`` to ``u_chan_port2.outstanding[5]``
+
+The repair takes the long strip hops from slew buffers alone to timed buffering, and no strip hop misses by
+more than 9 ps in the last run. The detailed placement undid it at first, because the legalizer keeps cells of no group
+out of the unit regions, which cover the strip, and moved repair buffers up to 192 um into the channels.
+Each cell that the repair placed in a region now joins it. The scan ports of the east slices were the
+next misses, 640 um of wire from pins at the north end of the west edge; each slice row's scan pins now
+stand at the end of the edge nearest it. The same last floorplan placed once more gave -50.2 ps (a slice's
+scan output), so run-to-run spread is about 40 ps.
+
 Floorplan check
 ---------------
 
@@ -235,9 +295,9 @@ exchanged (``build/pnr/bad/oxlip_pf_swapped.def``) failed it with exit code 1:
 Waived and not checked
 ----------------------
 
-- ``scan_out[0]`` to ``scan_out[23]`` are unconstrained, because the slices' chains are not stitched and
-  the slice model has no arc to its scan outputs. They are waived by ``UNCONSTRAINED_WAIVED`` in
-  ``flow/oxlip_pf/config.mk`` until then; the stage fails on any other unconstrained endpoint.
+- ``scan_out[0]`` to ``scan_out[23]`` were unconstrained in these runs, because the slices' chains were not
+  stitched and the placed slice's model had no arc to its scan outputs. The routed slice's views carry them,
+  and the waiver is gone.
 - The top's SDC derates the SRAM cells, which this level does not hold. The flow reads the SRAM views so
   that the derate matches as in sign-off; without them the stage stopped on STA-0354.
 - Chain counts, global route, hold, IR drop and the clock tree were not run.

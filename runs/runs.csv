@@ -2,3 +2,7 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 slice back end run 0 (SRAMs abutting),2026-12-20,pf_slice,detailed route,-0.169,-7.249,0.010,0,2,3100,88fe11d
 slice back end run 1 (SRAM gap; RTL 0c5328d),2026-12-20,pf_slice,finish and views,-0.173,-7.297,0.010,0,0,3119,17ed377
 slice back end run 2 (RTL ae9d173),2026-12-20,pf_slice,finish and views,-0.166,-6.838,0.008,0,0,3149,17ed377
+top back end run 1 (45 um strip; channels open),2026-12-20,oxlip_pf,global route failed (GRT-0116),-0.053,-0.116,0.001,30958,,,7c3b6d8
+top back end run 2 (45 um strip; lower channels blocked),2026-12-20,oxlip_pf,global route failed (GRT-0232),-0.056,-0.175,0.006,56682,,,7c3b6d8
+top back end run 3 (56 um strip; clock nets from M4),2026-12-20,oxlip_pf,global route,-0.319,-76.013,-0.005,0,,,7c3b6d8
+top back end run 4 (56 um strip; clock nets on M5 to M7),2026-12-20,oxlip_pf,global route,-0.212,-36.357,-0.014,0,,9680,7c3b6d8
