@@ -1733,7 +1733,6 @@ module oxlip_pf_tb;
 
   // R7: one slice at a lookup per cycle with two candidates per lookup, more than its candidate lanes drain
   task automatic run_cand_full();
-    localparam int TARGET = 3;
     logic [33:0] zones_closed [16];
     logic [33:0] zones_open [16];
     logic [31:0] dropped_before;
@@ -1753,15 +1752,11 @@ module oxlip_pf_tb;
     model_result_t result;
     int total;
     logic [127:0] row;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     for (int c = 0; c < CHANNELS; c++) begin
       credit_base[c] = 6;
       credit_spread = 4;
     end
-    for (int j = 0; j < 16; j++) begin
-      zones_open[j] = pick_zone(TARGET, (j / 4) % 2);
-    end
-
     // ports closed: staging and channel queues full, on every slice in turn
     for (int target = 0; target < SLICES; target++) begin
       for (int j = 0; j < 16; j++) begin
@@ -1813,92 +1808,98 @@ module oxlip_pf_tb;
       drain(100);
     end
 
-    // ports open: every queued line is issued, so the map of each zone is known from what was seen
-    for (int c = 0; c < CHANNELS; c++) begin
-      reg_read(TOP_NODE, REG_CHAN_DROP + c, chan_drop_before[c]);
-    end
-    set_ctrl(TARGET, 32'h0);
-    for (int t = 0; t < 32; t++) begin
+    // ports open, on every slice in turn
+    for (int target = 0; target < SLICES; target++) begin
+      // ports open: every queued line is issued, so the map of each zone is known from what was seen
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(TOP_NODE, REG_CHAN_DROP + c, chan_drop_before[c]);
+      end
       for (int j = 0; j < 16; j++) begin
-        push_demand(j % 4, line_of(zones_open[j], t), 1'b0);
+        zones_open[j] = pick_zone(target, (j / 4) % 2);
       end
-    end
-    wait_lanes_empty(5000);
-    core_cycles(40);
-    set_ctrl(TARGET, 32'h1);
-    reg_read(TARGET, REG_DROPPED, dropped_before);
-    burst_from = cycle;
-    for (int r = 0; r < 8; r++) begin
-      for (int j = 0; j < 16; j++) begin
-        push_demand(j % 4, line_of(zones_open[j], 32), 1'b0);
-      end
-    end
-    wait_lanes_empty(5000);
-    burst_to = last_lane_start();
-    rate = kilo_rate(accepted_between(burst_from + 24, burst_to), burst_from + 24, burst_to);
-    note($sformatf("ports open: slice %0d took %0d demands per 1000 cycles", TARGET, rate));
-    if (rate < 900) begin
-      fail($sformatf("lookups fell to %0d per 1000 cycles with the candidate queue full", rate));
-    end
-    drain(100);
-    reg_read(TARGET, REG_DROPPED, dropped_after);
-    note($sformatf("ports open: DROPPED went from %0d to %0d", dropped_before, dropped_after));
-    if (dropped_after == dropped_before) begin
-      fail("DROPPED did not count with the candidate queue full and the ports open");
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      reg_read(TOP_NODE, REG_CHAN_DROP + c, data);
-      if (data != chan_drop_before[c]) begin
-        fail($sformatf("CHAN_DROP[%0d] counted with the ports open, so the map of the zones is unknown", c));
-      end
-    end
-
-    // map of the open-port zones: demanded lines accessed, issued lines prefetched, every other line untouched
-    start_rows.delete();
-    for (int j = 0; j < 16; j++) begin
-      start_rows[zones_open[j]] = '0;
-    end
-    foreach (issued[i]) begin
-      if (start_rows.exists(zone_of(issued[i].line))) begin
-        row = start_rows[zone_of(issued[i].line)];
-        start_rows[zone_of(issued[i].line)] = set_state(row, int'(issued[i].line[5:0]), 2);
-      end
-    end
-    foreach (accepted[i]) begin
-      if (start_rows.exists(zone_of(accepted[i].line))) begin
-        row = start_rows[zone_of(accepted[i].line)];
-        start_rows[zone_of(accepted[i].line)] = set_state(row, int'(accepted[i].line[5:0]), 1);
-      end
-    end
-
-    // slow probes: the lines dropped in the burst must still qualify
-    probe_from = cycle;
-    for (int r = 0; r < 8; r++) begin
-      for (int j = 0; j < 16; j += 4) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          push_demand(lane, line_of(zones_open[j + lane], 32), 1'b0);
+      set_ctrl(target, 32'h0);
+      for (int t = 0; t < 32; t++) begin
+        for (int j = 0; j < 16; j++) begin
+          push_demand(j % 4, line_of(zones_open[j], t), 1'b0);
         end
-        wait_lanes_empty(1000);
-        core_cycles(12);
       end
-    end
-    drain(100);
-    select_demands(epoch, 1, probe_from, NEVER, demands);
-    select_issued(epoch, 1, probe_from, NEVER, seen, total);
-    scratch = seen;
-    replay(demands, 1'b1, scratch, expected, result);
-    if (result.unexplained != 0) begin
-      fail($sformatf("%0d probe prefetches that no lookup explains", result.unexplained));
-    end
-    for (int s = 0; s < SLICES; s++) begin
-      if (result.dropped[s] != 0) begin
-        fail($sformatf("probes: %0d lines that the map should hold untouched were not prefetched", result.dropped[s]));
+      wait_lanes_empty(5000);
+      core_cycles(40);
+      set_ctrl(target, 32'h1);
+      reg_read(target, REG_DROPPED, dropped_before);
+      burst_from = cycle;
+      for (int r = 0; r < 8; r++) begin
+        for (int j = 0; j < 16; j++) begin
+          push_demand(j % 4, line_of(zones_open[j], 32), 1'b0);
+        end
       end
+      wait_lanes_empty(5000);
+      burst_to = last_lane_start();
+      rate = kilo_rate(accepted_between(burst_from + 24, burst_to), burst_from + 24, burst_to);
+      note($sformatf("ports open: slice %0d took %0d demands per 1000 cycles", target, rate));
+      if (rate < 900) begin
+        fail($sformatf("lookups fell to %0d per 1000 cycles with the candidate queue full", rate));
+      end
+      drain(100);
+      reg_read(target, REG_DROPPED, dropped_after);
+      note($sformatf("ports open: DROPPED went from %0d to %0d", dropped_before, dropped_after));
+      if (dropped_after == dropped_before) begin
+        fail("DROPPED did not count with the candidate queue full and the ports open");
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read(TOP_NODE, REG_CHAN_DROP + c, data);
+        if (data != chan_drop_before[c]) begin
+          fail($sformatf("CHAN_DROP[%0d] counted with the ports open, so the map of the zones is unknown", c));
+        end
+      end
+
+      // map of the open-port zones: demanded lines accessed, issued lines prefetched, every other line untouched
+      start_rows.delete();
+      for (int j = 0; j < 16; j++) begin
+        start_rows[zones_open[j]] = '0;
+      end
+      foreach (issued[i]) begin
+        if (start_rows.exists(zone_of(issued[i].line))) begin
+          row = start_rows[zone_of(issued[i].line)];
+          start_rows[zone_of(issued[i].line)] = set_state(row, int'(issued[i].line[5:0]), 2);
+        end
+      end
+      foreach (accepted[i]) begin
+        if (start_rows.exists(zone_of(accepted[i].line))) begin
+          row = start_rows[zone_of(accepted[i].line)];
+          start_rows[zone_of(accepted[i].line)] = set_state(row, int'(accepted[i].line[5:0]), 1);
+        end
+      end
+
+      // slow probes: the lines dropped in the burst must still qualify
+      probe_from = cycle;
+      for (int r = 0; r < 8; r++) begin
+        for (int j = 0; j < 16; j += 4) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            push_demand(lane, line_of(zones_open[j + lane], 32), 1'b0);
+          end
+          wait_lanes_empty(1000);
+          core_cycles(12);
+        end
+      end
+      drain(100);
+      select_demands(epoch, 1, probe_from, NEVER, demands);
+      select_issued(epoch, 1, probe_from, NEVER, seen, total);
+      scratch = seen;
+      replay(demands, 1'b1, scratch, expected, result);
+      if (result.unexplained != 0) begin
+        fail($sformatf("%0d probe prefetches that no lookup explains", result.unexplained));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (result.dropped[s] != 0) begin
+          fail($sformatf("probes: %0d lines that the map should hold untouched were not prefetched", result.dropped[s]));
+        end
+      end
+      compare_lines(seen, expected, 1'b1, "probes after the candidate queue filled");
+      note($sformatf("probes: %0d demands, %0d prefetches as the map of the queued lines predicts", demands.size(),
+                     total));
+      start_rows.delete();
     end
-    compare_lines(seen, expected, 1'b1, "probes after the candidate queue filled");
-    note($sformatf("probes: %0d demands, %0d prefetches as the map of the queued lines predicts", demands.size(),
-                   total));
-    start_rows.delete();
     final_check(1'b0, 1'b0, 1'b0);
     check_epoch_subset(epoch);
   endtask
