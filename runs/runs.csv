@@ -6,3 +6,11 @@ top back end run 1 (45 um strip; channels open),2026-12-20,oxlip_pf,global route
 top back end run 2 (45 um strip; lower channels blocked),2026-12-20,oxlip_pf,global route failed (GRT-0232),-0.056,-0.175,0.006,56682,,,7c3b6d8
 top back end run 3 (56 um strip; clock nets from M4),2026-12-20,oxlip_pf,global route,-0.319,-76.013,-0.005,0,,,7c3b6d8
 top back end run 4 (56 um strip; clock nets on M5 to M7),2026-12-20,oxlip_pf,global route,-0.212,-36.357,-0.014,0,,9680,7c3b6d8
+first synthesis at queue depth 16 (runs/synthesis.rst),2026-12-20,pf_slice,synthesis,0.005,0,,,,5008,1e62afe
+first synthesis at queue depth 32 (runs/synthesis.rst),2026-12-20,pf_slice,synthesis,0.010,0,,,,5755,1e62afe
+slice floorplan and placement (runs/floorplan_slice.rst),2026-12-20,pf_slice,detailed placement,0.0489,0,,,,6359,8ec0474
+top floorplan and placement (runs/floorplan_top.rst),2026-12-20,oxlip_pf,detailed placement,-0.4453,-164.092,,,,,b12f075
+top RTL fixes after placement (runs/floorplan_top.rst),2026-12-20,oxlip_pf,detailed placement,-0.1901,-1.038,,,,,9bf6b8e
+slice bypass from S0 (runs/floorplan_slice.rst),2026-12-20,pf_slice,detailed placement,0.0529,0,,,,6375,de7a228
+top placement with setup repair (runs/backend_top.rst),2026-12-20,oxlip_pf,detailed placement,-0.0086,-0.0086,,,,,7c3b6d8
+slice whole sign-off (runs/signoff_slice.rst),2026-12-20,pf_slice,sign-off,0.0405,0,0.0093,0,0,3110,8677ddb

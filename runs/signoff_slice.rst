@@ -1,0 +1,109 @@
+Slice sign-off
+==============
+
+The routed slice was judged whole by the sign-off command, first on the build of commit ``fae0020`` with the
+bench of ``8677ddb``, then again with ``--record`` after the bench's changes for gate-level starts and the
+surviving mutants (``3023eb5``). The layout is the same in both: ``make views-slice`` from a clean build
+folder, queue depth 32, the strap bound of ``3338d8b``.
+
+.. code-block:: sh
+
+   make THREADS=4 views-slice
+   signoff run signoff/pf_slice.toml -j 10 --record --out build/signoff/pf_slice
+
+First whole run
+---------------
+
+25 checks passed. Three failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1140 s
+           fail slew/func/TT: 62.757 ps (at most 60), u_cand_queue.read_ptr_q[0]$_DFFE_PP_/CLK; 27 of 3949 pins over
+   FAIL  gatesim      0 of 24 items passed, 1375 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL workload at cycle 1:
+                prefetch 8cd5d86e1b on channel 4, its channel is 0
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pf_slice: run once with --record, and commit it
+
+- **gatesim.** The bench judged ``pf_valid`` from the first cycle, before the core reset had reached the port
+  registers, so a random start state showed as a prefetch. The bench now judges each output only once its
+  reset has acted (four edges, as the interface specification gives) and sets its own variables at time
+  zero (``5c9322e``). The gate-level check then passed, 24 of 24 items, 96 runs.
+- **record.** There was no row yet; the second run writes it.
+- **clocks.** The slew at the registers' clock pins, at the typical corner, is 62.8 ps against 60 on 27 of
+  3,949 pins. The worst leaf net (``clknet_leaf_12_core_clk``) is one BUFx8 driving 20 sinks spread over
+  37 x 48 um, and the tree builder's slew estimate, with M5's resistance, does not see the resistance of
+  the leaf wires on the lower layers.
+
+Figures of the first run (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, functional / shift
+     - +40.5 ps / +90.7 ps
+   * - hold slack, fast corner
+     - +9.3 ps
+   * - clock latency, skew, port-register spread
+     - 261 ps, 31.5 ps, 24.4 ps
+   * - synthesized cells, registers, placed cells
+     - 14,547, 3,949, 19,252
+   * - die
+     - 108.378 x 111.24 um
+   * - power (SRAMs as their Liberty plus the required 9 mW; estimate)
+     - 22.9 mW, of it 20.3 mW in the SRAMs
+   * - static IR drop, fed over the slice's M6 pins
+     - 0.31%
+   * - DRC, router violations
+     - 0, 0 (16,930 markers in the 11 rules that stock blocks break too)
+   * - lines, branches covered
+     - 99.6%, 98.3%
+   * - mutants caught, all / control
+     - 93% / 80%
+
+Clock slew attempts
+-------------------
+
+Each attempt rebuilt the slice from synthesis in a scratch clone with one change to the tree builder's
+arguments, then ran ``--only clocks,slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree settings
+     - worst slew at the typical corner
+     - pins over 60 ps
+     - setup slack
+   * - BUFx4, BUFx8, BUFx12, skew 40 ps (as committed)
+     - 62.8 ps
+     - 27
+     - +40.5 ps
+   * - without BUFx4
+     - 74.2 ps
+     - 25
+     - +80.8 ps
+   * - sink slew aim 60 ps
+     - 62.8 ps (the same tree)
+     - 27
+     - +40.5 ps
+   * - sink slew aim 45 ps, clusters of at most 20 um
+     - 96.8 ps
+     - 3
+     - +56.4 ps
+
+Stronger leaf buffers moved the slew elsewhere, and tighter clusters left only three pins over, but those
+three got worse. They sit on the leaves to which the SRAM clock pins are joined after the tree is built
+(``flow/scripts/cts_done.tcl``), whose load the tree builder never saw. The item stays in
+``signoff/pending`` with the committed tree's figure. The next change is a buffer of its own for each SRAM
+clock pin, placed beside the macro, and a clock wire estimate on the leaf layers.
+
+The picture ``runs/pf_slice_routed.png`` is drawn by ``flow/scripts/picture.tcl`` from the routed DEF of
+this build and scaled to 480 pixels with ImageMagick.
+
+Second run, with the record
+---------------------------
+
+See the table in ``runs/runs.csv`` and ``runs/signoff.csv``.
