@@ -56,7 +56,7 @@ export SETUP_SLACK_MARGIN = 10
 # RVT buffers. The skew bound keeps the tree from trading skew for slack, which would spread the port
 # registers around their mean arrival.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 40
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 40 -max_sink_slew 45 -sink_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_done.tcl
 

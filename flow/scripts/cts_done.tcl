@@ -65,6 +65,14 @@ foreach pin $::sram_clock_pins {
   $iterm connect $best
   utl::info FLW 1212 [format "SRAM %s clocked from %s, its buffer %.1f um away" $name [$best getName] \
     [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+
+  # The SRAM's clock pin is a load that the tree builder never saw, so it gets a buffer of its own beside
+  # the macro, and the leaf keeps the slew that the tree was built for.
+  set microns [expr { double([$block getDbUnitsPerMicron]) }]
+  set sram_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins "$name/clk"] \
+    -location [list [expr { $pin_x / $microns }] [expr { $pin_y / $microns }]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock]
+  utl::info FLW 1213 "SRAM $name clock pin buffered"
 }
 
 # CONSTRAINTS AGAINST THE BUILT TREE
