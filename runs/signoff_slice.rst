@@ -94,11 +94,17 @@ arguments, then ran ``--only clocks,slack``:
      - 3
      - +56.4 ps
 
+   * - sink slew aim 45 ps, clusters of at most 20 um, and a buffer beside each SRAM clock pin
+     - within 60 ps
+     - 0 (clocks 16 of 16 items)
+     - +56.1 ps
+
 Stronger leaf buffers moved the slew elsewhere, and tighter clusters left only three pins over, but those
 three got worse. They sit on the leaves to which the SRAM clock pins are joined after the tree is built
-(``flow/scripts/cts_done.tcl``), whose load the tree builder never saw. The item stays in
-``signoff/pending`` with the committed tree's figure. The next change is a buffer of its own for each SRAM
-clock pin, placed beside the macro, and a clock wire estimate on the leaf layers.
+(``flow/scripts/cts_done.tcl``), whose load the tree builder never saw; the map SRAMs' pins lie 60 to 71 um
+from the nearest leaf buffer. With a buffer of its own beside each SRAM clock pin as well, every clock pin
+met the limit, and these settings are committed (``flow/pf_slice/config.mk``, ``cts_done.tcl``). Hold slack
+fell from +9.3 to +7.4 ps at the fast corner.
 
 The picture ``runs/pf_slice_routed.png`` is drawn by ``flow/scripts/picture.tcl`` from the routed DEF of
 this build and scaled to 480 pixels with ImageMagick.
