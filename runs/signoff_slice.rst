@@ -112,4 +112,21 @@ this build and scaled to 480 pixels with ImageMagick.
 Second run, with the record
 ---------------------------
 
-See the table in ``runs/runs.csv`` and ``runs/signoff.csv``.
+The second whole run (``-j 8 --record``) was made on the build of commit ``3e652ae`` with the fourth tree
+setting and the bench of ``3023eb5``, while other runs loaded the machine:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row pf_slice:clocks:slew/*: remove the row
+   PASS  gatesim      24 of 24 items passed, 3544 s
+   PASS  drc          3 of 3 items passed, 3436 s
+   PASS  ir           2 of 2 items passed, 3550 s
+
+Every check that had reported when this record was written passed: lock, placement, grid, size,
+structure, design, lvs, parasitics, electrical, slack, corners, routing, equiv, macros, constrained,
+exceptions, sdc, crossings, bench, coverage, rtl, power, drc, gatesim and ir. The clock-pin slew item
+passed too; the check failed only because the pending row for it no longer covered a failure, and the row
+was then removed. The mutants and the record had not reported, so ``runs/signoff.csv`` is not written
+yet, and the next whole run has to show the verdict.
