@@ -129,4 +129,4 @@ structure, design, lvs, parasitics, electrical, slack, corners, routing, equiv, 
 exceptions, sdc, crossings, bench, coverage, rtl, power, drc, gatesim and ir. The clock-pin slew item
 passed too; the check failed only because the pending row for it no longer covered a failure, and the row
 was then removed. The mutants and the record had not reported, so ``runs/signoff.csv`` is not written
-yet, and the next whole run has to show the verdict.
+``runs/signoff.csv`` is not written yet, and the next whole run has to show the verdict.
