@@ -128,5 +128,5 @@ Every check that had reported when this record was written passed: lock, placeme
 structure, design, lvs, parasitics, electrical, slack, corners, routing, equiv, macros, constrained,
 exceptions, sdc, crossings, bench, coverage, rtl, power, drc, gatesim and ir. The clock-pin slew item
 passed too; the check failed only because the pending row for it no longer covered a failure, and the row
-was then removed. The mutants and the record had not reported, so ``runs/signoff.csv`` is not written
-``runs/signoff.csv`` is not written yet, and the next whole run has to show the verdict.
+was then removed. The run was stopped by its 4,000 s time limit before the mutants and the record
+reported, so ``runs/signoff.csv`` is not written yet, and the next whole run has to show the verdict.
