@@ -45,6 +45,8 @@ mutants:
 -include tools/four_state.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include tests/verification.mk
+-include scripts/checks.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps before routing: the slice on its placed DEF, the top on its synthesized netlist.
