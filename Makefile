@@ -47,6 +47,7 @@ mutants:
 -include flow/flow.mk
 -include tests/verification.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps before routing: the slice on its placed DEF, the top on its synthesized netlist.
