@@ -36,14 +36,6 @@ proc setting { settings name } {
   return [dict get $settings $name]
 }
 
-proc bus_bits { name low high } {
-  set bits {}
-  for { set bit $low } { $bit <= $high } { incr bit } {
-    lappend bits "${name}\[$bit\]"
-  }
-  return $bits
-}
-
 proc signal_bterms { block } {
   set bterms {}
   foreach bterm [$block getBTerms] {
@@ -457,27 +449,213 @@ proc check_slice { block settings } {
   check_layers $block $settings M6 M6
 }
 
-# TOP
-proc expected_south_order { } {
-  set order {}
-  foreach channel { 0 1 2 3 4 5 6 7 } {
-    if { $channel == 4 } {
-      foreach lane { 0 1 2 3 } {
-        if { $lane == 2 } {
-          lappend order core_clk
-        }
-        lappend order "dmd_valid\[$lane\]" "dmd_ready\[$lane\]"
-        lappend order {*}[bus_bits dmd_addr [expr { 40 * $lane }] [expr { 40 * $lane + 39 }]]
-      }
-    }
-    lappend order "pf_valid\[$channel\]"
-    lappend order {*}[bus_bits pf_addr [expr { 40 * $channel }] [expr { 40 * $channel + 39 }]]
-    lappend order "pf_credit\[$channel\]"
-    lappend order {*}[bus_bits pf_occ [expr { 4 * $channel }] [expr { 4 * $channel + 3 }]]
+# PIN ORDER
+# The order of each edge is read from the "Pin order" tables of the interface specification. A row gives a
+# range of pins and their order in one of a few fixed phrasings. Any other phrasing, or a row whose pins do
+# not fill its range, fails the check.
+proc read_pin_tables { path } {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set start [lsearch -exact $lines "Pin order"]
+  if { $start < 0 } {
+    error "$path has no Pin order section"
   }
-  return $order
+  set tables {}
+  set edge ""
+  for { set index [expr { $start + 2 }] } { $index < [llength $lines] } { incr index } {
+    set line [lindex $lines $index]
+    if { [regexp {^(=+|-+|~+)$} $line] } {
+      break
+    }
+    if { [regexp {^The (south|west) edge holds (\d+) pins, numbered 1 to (\d+) from (\w+) to (\w+)\.} \
+      $line -> edge count last from to] } {
+      set direction [dict get {south {west east} west {south north}} $edge]
+      if { $count != $last || "$from $to" != [join $direction] } {
+        error "the $edge edge is numbered 1 to $last from $from to $to"
+      }
+    } elseif { [string trim $line] == ".. list-table::" && $edge != "" } {
+      dict set tables $edge [list $count [list_table_rows $lines [expr { $index + 1 }]]]
+      set edge ""
+    }
+  }
+  foreach edge { south west } {
+    if { ![dict exists $tables $edge] } {
+      error "no pin order table for the $edge edge"
+    }
+  }
+  return $tables
 }
 
+# Returns the body rows of the list-table that starts at a line, each as its list of cells.
+proc list_table_rows { lines index } {
+  set header_rows 0
+  set rows {}
+  for {} { $index < [llength $lines] } { incr index } {
+    set line [lindex $lines $index]
+    if { [string trim $line] == "" } {
+      continue
+    }
+    if { ![string match "  *" $line] } {
+      break
+    }
+    if { [regexp {^\s+:header-rows:\s*(\d+)} $line -> header_rows] || [regexp {^\s+:\S+:} $line] } {
+      continue
+    }
+    if { [regexp {^\s*\* - (.*)$} $line -> text] } {
+      lappend rows [list $text]
+    } elseif { [regexp {^\s*- (.*)$} $line -> text] && [llength $rows] } {
+      lset rows end [concat [lindex $rows end] [list $text]]
+    } elseif { [llength $rows] } {
+      lset rows end end "[lindex $rows end end] [string trim $line]"
+    } else {
+      error "unreadable table line '$line'"
+    }
+  }
+  return [lrange $rows $header_rows end]
+}
+
+# Evaluates a pin or bit number such as "40c+39" or "270 + 42(l-2)" for the loop variables given.
+proc evaluate { text variables } {
+  set expression [regsub -all {(\d)\s*([a-z(])} $text {\1*\2}]
+  foreach { variable value } $variables {
+    set expression [regsub -all "\\m$variable\\M" $expression $value]
+  }
+  if { ![regexp {^[0-9+*() -]+$} $expression] } {
+    error "unreadable number '$text'"
+  }
+  return [expr $expression]
+}
+
+proc expand_items { text variables previous } {
+  set loop {}
+  if { [regexp {^(.*) for ([a-z]) = (\d+) to (\d+)$} $text -> text variable low high] } {
+    set loop [list $variable $low $high]
+  } else {
+    set loop [list "" 0 0]
+  }
+  lassign $loop variable low high
+  set names {}
+  for { set value $low } { $value <= $high } { incr value } {
+    set scope [expr { $variable == "" ? $variables : [concat $variables [list $variable $value]] }]
+    foreach item [split $text ","] {
+      set item [string trim $item]
+      if { [regexp {^``([a-z_]+)\[([^]]+)\]``$} $item -> name bit] } {
+        lappend names "${name}\[[evaluate $bit $scope]\]"
+      } elseif { [regexp {^``([a-z_]+)`` bits (.+) (down|up) to (.+)$} $item -> name from way to] } {
+        set from [evaluate $from $scope]
+        set to [evaluate $to $scope]
+        set step [expr { $way == "down" ? -1 : 1 }]
+        if { ($to - $from) * $step < 0 } {
+          error "'$item' counts the wrong way"
+        }
+        for { set bit $from } { $bit != $to + $step } { incr bit $step } {
+          lappend names "${name}\[$bit\]"
+        }
+      } elseif { [regexp {^``([a-z_]+)``$} $item -> name] } {
+        lappend names $name
+      } elseif { [regexp {^``([a-z_]+_)\*`` in the same order$} $item -> prefix] } {
+        set common [lindex $previous 0]
+        foreach name $previous {
+          while { ![string match "$common*" $name] } {
+            set common [string range $common 0 end-1]
+          }
+        }
+        set common [string range $common 0 [string last _ $common]]
+        if { $common == "" } {
+          error "'$item' follows a row with no common prefix"
+        }
+        foreach name $previous {
+          lappend names "$prefix[string range $name [string length $common] end]"
+        }
+      } else {
+        error "unreadable item '$item'"
+      }
+    }
+  }
+  return $names
+}
+
+# Returns an edge's pin names in table order, checking each row against its pin range.
+proc expand_pin_table { edge count rows } {
+  set names {}
+  set templates {}
+  set previous {}
+  foreach row $rows {
+    switch [llength $row] {
+      2 { lassign $row pins order; set group "" }
+      3 { lassign $row pins group order }
+      default { error "$edge row '$row' has [llength $row] cells" }
+    }
+    set order [regsub -all {\s+} [string trim $order] " "]
+    if { ![regexp {^(\d+)(?: to (\d+))?$} $pins -> first last] } {
+      error "$edge row with pins '$pins'"
+    }
+    if { $last == "" } {
+      set last $first
+    }
+    if { $first != [llength $names] + 1 } {
+      error "$edge row $pins does not follow pin [llength $names]"
+    }
+
+    if { [regexp {^per (channel|lane) ([a-z]), (\d+) pins from ([^:,]+)(?:: (.*)|, as (.*))$} $order \
+      -> kind variable size start items same] } {
+      if { ![regexp {^(channels|lanes) (\d+) (to|and) (\d+)$} $group -> group_kind low word high] \
+        || $group_kind != "${kind}s" || ($word == "and" && $high != $low + 1) } {
+        error "$edge row $pins: group '$group' for a row per $kind"
+      }
+      if { $items == "" } {
+        if { ![dict exists $templates $same] } {
+          error "$edge row $pins: no row for '$same'"
+        }
+        set items [dict get $templates $same]
+      }
+      dict set templates $group $items
+      set row_names {}
+      for { set value $low } { $value <= $high } { incr value } {
+        if { [evaluate $start [list $variable $value]] != $first + [llength $row_names] } {
+          error "$edge row $pins: $kind $value does not start at pin [evaluate $start [list $variable $value]]"
+        }
+        set part [expand_items $items [list $variable $value] $previous]
+        if { [llength $part] != $size } {
+          error "$edge row $pins: $kind $value has [llength $part] pins, not $size"
+        }
+        lappend row_names {*}$part
+      }
+    } else {
+      set row_names [expand_items $order {} $previous]
+    }
+
+    if { [llength $row_names] != $last - $first + 1 } {
+      error "$edge row $pins lists [llength $row_names] pins"
+    }
+    lappend names {*}$row_names
+    set previous $row_names
+  }
+  if { [llength $names] != $count || [llength [lsort -unique $names]] != $count } {
+    error "the $edge table lists [llength $names] pins, [llength [lsort -unique $names]] of them distinct, for $count"
+  }
+  return $names
+}
+
+proc check_order { name actual expected direction } {
+  set first_difference -1
+  set differences 0
+  for { set index 0 } { $index < max([llength $expected], [llength $actual]) } { incr index } {
+    if { [lindex $expected $index] != [lindex $actual $index] } {
+      incr differences
+      if { $first_difference < 0 } {
+        set first_difference $index
+      }
+    }
+  }
+  check $name [expr { $first_difference < 0 }] [expr { $first_difference < 0 ?
+    "[llength $actual] pins $direction in the order of the interface specification" :
+    "[llength $actual] pins, $differences out of place; pin [expr { $first_difference + 1 }] $direction is\
+    '[lindex $actual $first_difference]', the interface specification gives '[lindex $expected $first_difference]'" }]
+}
+
+# TOP
 proc check_top { block settings } {
   set die [$block getDieArea]
 
@@ -490,31 +668,40 @@ proc check_top { block settings } {
     if { $edge == "south" } {
       lappend south [list [[$bterm getBBox] xMin] [$bterm getName]]
     } elseif { $edge == "west" } {
-      lappend west [$bterm getName]
+      lappend west [list [[$bterm getBBox] yMin] [$bterm getName]]
     } else {
       lappend elsewhere "[$bterm getName] ($edge)"
     }
   }
+  check pin_edges [expr { ![llength $elsewhere] }] \
+    "[llength $south] pins on the south edge, [llength $west] on the west edge, [llength $elsewhere] elsewhere\
+    [expr { [llength $elsewhere] ? "([lrange $elsewhere 0 4])" : "" }]"
   set south_names [lmap pin [lsort -integer -index 0 $south] { lindex $pin 1 }]
-  set expected [expected_south_order]
-  set first_difference -1
-  for { set index 0 } { $index < max([llength $expected], [llength $south_names]) } { incr index } {
-    if { [lindex $expected $index] != [lindex $south_names $index] } {
-      set first_difference $index
-      break
+  set west_names [lmap pin [lsort -integer -index 0 $west] { lindex $pin 1 }]
+  set document [expr { [info exists ::env(INTERFACE_DOC)] ? $::env(INTERFACE_DOC) : "doc/interface.rst" }]
+  if { [catch {
+    set tables [read_pin_tables $document]
+    set expected_south [expand_pin_table south {*}[dict get $tables south]]
+    set expected_west [expand_pin_table west {*}[dict get $tables west]]
+  } error] } {
+    check pin_order_table 0 "$document: $error"
+    check south_order 0 "no order to compare with"
+    check west_order 0 "no order to compare with"
+  } else {
+    check pin_order_table 1 "$document: [llength $expected_south] south and [llength $expected_west] west pins"
+    check_order south_order $south_names $expected_south "from the west"
+    check_order west_order $west_names $expected_west "from the south"
+    if { [info exists ::env(EXPECTED_ORDER_FILE)] } {
+      set file [open $::env(EXPECTED_ORDER_FILE) w]
+      foreach name $expected_south {
+        puts $file "south $name"
+      }
+      foreach name $expected_west {
+        puts $file "west $name"
+      }
+      close $file
     }
   }
-  check south_order [expr { $first_difference < 0 }] [expr { $first_difference < 0 ?
-    "[llength $south_names] pins west to east in the controller order" :
-    "pin $first_difference from the west is [lindex $south_names $first_difference], expected [lindex $expected $first_difference]" }]
-  set west_wrong {}
-  foreach name $west {
-    if { ![regexp {^(ring_|core_rst_n$|scan_)} $name] } {
-      lappend west_wrong $name
-    }
-  }
-  check west_pins [expr { ![llength $elsewhere] && ![llength $west_wrong] && [llength $west] == 148 }] \
-    "[llength $west] pins on the west edge (148 expected), misplaced: [lrange [concat $elsewhere $west_wrong] 0 4]"
 
   # Slices and channels
   set slices {}
