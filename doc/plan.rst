@@ -889,3 +889,74 @@ At most 35% of the cells of each level may be SLVT. Flops and clock buffers are 
 for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SLVT in the slice and
 11.3% in the top, and the placed top after the RTL changes holds 7.1%. The share after routing has
 not been reported.
+
+Own checks
+==========
+
+The sign-off command judges each level whole, but two targets of this specification are outside
+what it measures: the SLVT share and the pin order at the top's edges. Small scripts of ours hold the
+layout to them. Each prints one line per item and ends with PASSED or FAILED, and a file that it
+cannot read or parse fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - check
+     - what is measured
+     - limit
+     - make targets
+   * - SLVT share
+     - Standard cells in the level's final DEF, by flavour. Every core cell of the kit's libraries
+       counts, tie cells included. Taps, fillers and decaps are physical only and are left out, and
+       so are the macros (the SRAMs, and the slices at the top).
+     - at most 35% SLVT at each level
+     - ``check-slvt-slice``, ``check-slvt-top``, bad case ``check-slvt-bad``
+   * - pin order
+     - The top's south pins from west to east and west pins from south to north, part of the
+       floorplan check. The expected order is read from the pin order tables of the interface
+       specification, and a row that the script cannot read fails the check.
+     - exact order
+     - ``check-floorplan-top``, bad case ``check-pin-order-bad``
+
+The bad cases must fail. For the SLVT share they are a copy of the routed slice with enough RVT and
+LVT logic cells renamed to their SLVT twins to reach 36%, and a DEF that does not exist. For the pin
+order, a copy of the placed top with its pins moved into the specified order must pass both orders.
+The same copy with south pins 2 and 3 swapped must fail, and so must a copy of the interface
+specification whose west table lacks a row.
+
+The spread of the port registers' clock arrival (every port register within 5% of the period of
+their mean) is measured by the sign-off command's clocks check, at each level, mode and corner, so
+we keep no script for it. No check of ours measures it across the two levels.
+
+The checks gave the following on the databases at hand (``make check-slvt-slice``,
+``check-slvt-top`` with ``CHECK_TOP_DEF`` set to the placed top, and the floorplan check on the
+same placed top, scripts of commit ``94ada49``). The top had not been routed, so its figures are
+those of the placed database, before clock tree and timing repair after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - check
+     - database
+     - measured
+     - result
+   * - SLVT share
+     - routed slice
+     - 197 SLVT of 20,372 cells (1.0%), RVT 96.9%, LVT 2.1%
+     - pass
+   * - SLVT share
+     - placed top
+     - 5,964 SLVT of 45,316 cells (13.2%), RVT 66.2%, LVT 20.6%
+     - pass
+   * - pin order
+     - placed top
+     - 512 of 537 south pins and 144 of 148 west pins out of place
+     - fail
+
+The pin order fails because the layout and the interface specification disagree. The layout places
+every bus with its lowest bit first, and on the west edge puts the scan pins of the lower slice row
+and of the top below the ring pins and those of the upper row above them. The tables give the
+highest bit first, and the ring pins below all scan pins in chain order. One of the two must
+change before the top is routed.
