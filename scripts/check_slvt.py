@@ -5,7 +5,7 @@ import re
 import sys
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ANTENNACELL"}
+PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 
 
 def read_classes(lef_paths):
