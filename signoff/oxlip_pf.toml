@@ -1,6 +1,11 @@
 include = "signoff/oxlip_pf.limits.toml"
 design = "designs/oxlip_pf.json"
 
+[files]
+synth = "build/synth/oxlip_pf/oxlip_pf.v"
+def = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base/6_final.def"
+gds = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/oxlip_pf.func.sdc"]
@@ -9,12 +14,12 @@ sdc = ["constraints/oxlip_pf.func.sdc"]
 name = "shift"
 sdc = ["constraints/oxlip_pf.shift.sdc"]
 
-# Scan ports carry no traffic in the functional mode and keep the demand lanes' budget there.
+# Scan ports carry no traffic in the functional mode, where 100 ps outside the block keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
 
 # In shift mode the functional ports keep their functional budgets.
 [[timing.port]]
@@ -47,8 +52,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The routed slice's hand-off views, each timing view written with only its own corner loaded.
 [[macro]]
 name = "pf_slice"
+lef = "build/views/pf_slice/pf_slice.lef"
+gds = "build/views/pf_slice/pf_slice.gds"
+lib = { slow = "build/views/pf_slice/pf_slice_slow.lib", fast = "build/views/pf_slice/pf_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

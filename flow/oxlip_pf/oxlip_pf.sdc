@@ -1,6 +1,6 @@
 set core_period 1000
 set ring_period 5000
-set scan_core_delay 400
+set scan_core_delay 100
 set scan_ring_delay 2500
 
 # The layout leaves the scan enable free, so that the shift links from one scan flop to the next get their

@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-proc bus_bits { name low high } {
+# Bus bits from the highest to the lowest, the order in which the controller cluster takes them west to east
+# and the ring and scan lists take them south to north.
+proc bus_bits { name high low } {
   set bits {}
-  for { set bit $low } { $bit <= $high } { incr bit } {
+  for { set bit $high } { $bit >= $low } { incr bit -1 } {
     lappend bits "${name}\[$bit\]"
   }
   return $bits
@@ -12,15 +14,15 @@ proc bus_bits { name low high } {
 
 proc channel_group { channel } {
   set group [list "pf_valid\[$channel\]"]
-  lappend group {*}[bus_bits pf_addr [expr { 40 * $channel }] [expr { 40 * $channel + 39 }]]
+  lappend group {*}[bus_bits pf_addr [expr { 40 * $channel + 39 }] [expr { 40 * $channel }]]
   lappend group "pf_credit\[$channel\]"
-  lappend group {*}[bus_bits pf_occ [expr { 4 * $channel }] [expr { 4 * $channel + 3 }]]
+  lappend group {*}[bus_bits pf_occ [expr { 4 * $channel + 3 }] [expr { 4 * $channel }]]
   return $group
 }
 
 proc demand_lane { lane } {
   set group [list "dmd_valid\[$lane\]" "dmd_ready\[$lane\]"]
-  lappend group {*}[bus_bits dmd_addr [expr { 40 * $lane }] [expr { 40 * $lane + 39 }]]
+  lappend group {*}[bus_bits dmd_addr [expr { 40 * $lane + 39 }] [expr { 40 * $lane }]]
   return $group
 }
 
@@ -36,19 +38,19 @@ foreach channel { 4 5 6 7 } {
 }
 
 # WEST EDGE, SOUTH TO NORTH
-# The scan ports of the east slices are core clock paths of 500 um and more, with the demand pins' budget in
-# the functional mode, so each slice row's scan pins stand at the end of the edge nearest that row: the lower
-# row's (chains 0 to 11) and the top's own at the south end, the upper row's (chains 12 to 23) at the north
-# end. The ring pins, with 2.5 ns budgets, take the middle beside the ring head.
-set west [list core_rst_n scan_en {*}[bus_bits scan_in 0 11] {*}[bus_bits scan_out 0 11] \
-  {*}[bus_bits scan_in 24 26] {*}[bus_bits scan_out 24 26] ring_clk ring_rst_n]
+# Resets and the ring clock, the ring input and output, then the scan enable and each chain's input and
+# output.
+set west [list core_rst_n ring_rst_n ring_clk]
 foreach side { in out } {
   foreach flag { valid write ack error } {
     lappend west ring_${side}_$flag
   }
-  lappend west {*}[bus_bits ring_${side}_addr 0 8] {*}[bus_bits ring_${side}_data 0 31]
+  lappend west {*}[bus_bits ring_${side}_addr 8 0] {*}[bus_bits ring_${side}_data 31 0]
 }
-lappend west {*}[bus_bits scan_in 12 23] {*}[bus_bits scan_out 12 23]
+lappend west scan_en
+for { set chain 0 } { $chain < 27 } { incr chain } {
+  lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 
 # EVERY SIGNAL PORT EXACTLY ONCE
 set order [concat $south $west]

@@ -6,10 +6,12 @@ proc pin_span { block first last } {
   return [list [[[$block findBTerm $first] getBBox] xMin] [[[$block findBTerm $last] getBBox] xMax]]
 }
 
-proc fence { block name west south east north patterns } {
+proc fence { block name boxes patterns } {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $west $south $east $north
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach pattern $patterns {
@@ -26,7 +28,31 @@ proc fence { block name west south east north patterns } {
     }
     incr members $found
   }
-  utl::info FLW 1002 "Region $name holds $members instances"
+  utl::info FLW 1002 "Region $name holds $members instances in [llength $boxes] boxes"
+}
+
+# Splits the box west south east north around the launch boxes, which all share one band at the strip's
+# north edge.
+proc outside_launch { launch_boxes launch_south west south east north } {
+  if { $north <= $launch_south } {
+    return [list [list $west $south $east $north]]
+  }
+  set boxes [list [list $west $south $east $launch_south]]
+  set x $west
+  foreach box [lsort -integer -index 0 $launch_boxes] {
+    lassign $box box_west - box_east
+    if { $box_east <= $x || $box_west >= $east } {
+      continue
+    }
+    if { $box_west > $x } {
+      lappend boxes [list $x $launch_south $box_west $north]
+    }
+    set x [expr { max($x, $box_east) }]
+  }
+  if { $x < $east } {
+    lappend boxes [list $x $launch_south $east $north]
+  }
+  return $boxes
 }
 
 # STRIP AND WEST COLUMN
@@ -41,38 +67,52 @@ foreach inst [$block getInsts] {
 }
 set strip_south [$core yMin]
 
+# DEMAND LAUNCH COPIES
+# Each slice column's launch copy stands in a box of its own at the north edge of the strip, under the
+# demand pins of the column's lower slice, so that the wires to both slices of the column run straight up.
+# In the channel port regions the copy of column 2 stood 75 to 120 um east of its pins, and its paths to
+# slice 6 were buffered along a detour through the congested middle of the strip.
+set launch_height [expr { round(8.64 * $dbu) }]
+set launch_south [expr { $strip_north - $launch_height }]
+set launch_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "pf_slice" || [[$inst getBBox] yMin] != $strip_north } {
+    continue
+  }
+  regexp {([0-9]+)$} [$inst getName] -> column
+  set west [expr { [[$inst getBBox] xMin] + round(22 * $dbu) }]
+  set east [expr { [[$inst getBBox] xMin] + round(58 * $dbu) }]
+  lappend launch_boxes [list $west $launch_south $east $strip_north]
+  fence $block strip_launch$column [list [list $west $launch_south $east $strip_north]] \
+    [list [format {g_dmd_launch\\\[%d\\\].*} $column]]
+}
+
 # DEMAND AND CANDIDATE LOGIC
 # Ingress and candidate steering share the middle of the strip, over the demand pins and the core clock, and
 # take the inner halves of the spans of channel ports 3 and 4 as well. Over the demand pins alone they filled
 # their region to the placement density, and global routing overflowed there.
-lassign [pin_span $block {pf_valid[3]} {pf_occ[15]}] port3_west port3_east
-lassign [pin_span $block {pf_valid[4]} {pf_occ[19]}] port4_west port4_east
+lassign [pin_span $block {pf_valid[3]} {pf_occ[12]}] port3_west port3_east
+lassign [pin_span $block {pf_valid[4]} {pf_occ[16]}] port4_west port4_east
 set middle_west [expr { ($port3_west + $port3_east) / 2 }]
 set middle_east [expr { ($port4_west + $port4_east) / 2 }]
-fence $block strip_middle $middle_west $strip_south $middle_east $strip_north { u_dmd_ingress.* u_cand_steer.* }
+fence $block strip_middle [outside_launch $launch_boxes $launch_south $middle_west $strip_south $middle_east $strip_north] \
+  { u_dmd_ingress.* u_cand_steer.* }
 
 # CHANNEL PORTS
-# Each port stands over its own pins. The demand launch copy of each slice column shares the region of a
-# port under that column and nearest the middle, which leaves room in the middle of the strip to the demand
-# pins' buffers.
-set launch_copies [dict create 2 {g_dmd_launch\\\[0\\\].*} 3 {g_dmd_launch\\\[1\\\].*} \
-  4 {g_dmd_launch\\\[2\\\].*} 5 {g_dmd_launch\\\[3\\\].*}]
+# Each port stands over its own pins.
 for { set channel 0 } { $channel < 8 } { incr channel } {
-  lassign [pin_span $block "pf_valid\[$channel\]" "pf_occ\[[expr { 4 * $channel + 3 }]\]"] west east
+  lassign [pin_span $block "pf_valid\[$channel\]" "pf_occ\[[expr { 4 * $channel }]\]"] west east
   if { $channel == 3 } {
     set east $middle_west
   } elseif { $channel == 4 } {
     set west $middle_east
   }
-  set patterns [list u_chan_port$channel.*]
-  if { [dict exists $launch_copies $channel] } {
-    lappend patterns [dict get $launch_copies $channel]
-  }
-  fence $block strip_chan_port$channel $west $strip_south $east $strip_north $patterns
+  fence $block strip_chan_port$channel [outside_launch $launch_boxes $launch_south $west $strip_south $east $strip_north] \
+    [list u_chan_port$channel.*]
 }
 
 # RING HEAD
-fence $block column_ring_head [$core xMin] $strip_north $column_east [$core yMax] u_ring_head.*
+fence $block column_ring_head [list [list [$core xMin] $strip_north $column_east [$core yMax]]] u_ring_head.*
 
 # CHANNELS BETWEEN THE LOWER SLICES
 # No cell stands in the three upright channels between the lower slices. Repair buffers for the upper row's
