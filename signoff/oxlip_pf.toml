@@ -1,4 +1,4 @@
-include = "signoff/oxlip_pf.limits.toml"
+include = ["signoff/oxlip_pf.limits.toml", "signoff/oxlip_pf.bumps.toml"]
 design = "designs/oxlip_pf.json"
 
 [files]
