@@ -1201,6 +1201,24 @@ module oxlip_pf_tb;
     return NEVER;
   endfunction
 
+  function automatic int accepted_before_refusal(input int lane, input longint from_cycle);
+    longint first_refusal;
+    int total;
+    first_refusal = NEVER;
+    foreach (refused[lane][i]) begin
+      if (refused[lane][i] >= from_cycle && refused[lane][i] < first_refusal) begin
+        first_refusal = refused[lane][i];
+      end
+    end
+    total = 0;
+    foreach (accepted[i]) begin
+      if (accepted[i].lane == lane && accepted[i].cycle >= from_cycle && accepted[i].cycle < first_refusal) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
   function automatic longint kilo_rate(input longint events, input longint from_cycle, input longint to_cycle);
     if (to_cycle <= from_cycle) begin
       return 0;
@@ -1336,6 +1354,7 @@ module oxlip_pf_tb;
 
   task automatic run_hot_zone();
     int hot_slice;
+    int taken_first;
     longint hot_count;
     longint hot_from;
     longint hot_to;
@@ -1380,6 +1399,17 @@ module oxlip_pf_tb;
     end
     note($sformatf("slice %0d: at most %0d and %0d demands held in banks 0 and 1", hot_slice, status_peak[0],
                    status_peak[1]));
+
+    // The hot pool is full when the lanes start together, so each lane is granted BANK_CREDITS / LANES
+    // demands, four grants a cycle, and then fills its two-entry skid before dmd_ready falls.
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken_first = accepted_before_refusal(lane, accepted[0].cycle);
+      note($sformatf("lane %0d: %0d demands taken before its first refusal", lane, taken_first));
+      if (taken_first < BANK_CREDITS / LANES + 2) begin
+        fail($sformatf("lane %0d was refused after %0d demands from a full pool of %0d credits, %0d expected", lane,
+                       taken_first, BANK_CREDITS, BANK_CREDITS / LANES + 2));
+      end
+    end
 
     hot_from = accepted[0].cycle + 40;
     hot_to = NEVER;
@@ -1501,7 +1531,7 @@ module oxlip_pf_tb;
     int offsets [3] = '{2, 4, 6};
     int count;
     int first_epoch;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     open_ports(32);
     measure_trip(9, pass_trip);
     measure_trip(3, slice_trip);
@@ -1640,6 +1670,60 @@ module oxlip_pf_tb;
     for (int ep = 1; ep < epoch; ep++) begin
       check_epoch_subset(ep);
     end
+
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      check_settle(node);
+    end
+  endtask
+
+  // A node raises no request for seven ring cycles after it sees its core domain leave reset. After each of a
+  // series of equal core resets the access reaches the node one ring cycle later than before, from the edge of
+  // the release on, until the node performs it instead of refusing it. That access arrived at most a cycle after
+  // the node saw the reset end, so it must come back at least five ring cycles later than at a settled node
+  // (seven, less a cycle of the step and a cycle for where the seven are counted from).
+  localparam int SETTLE_HOLD = 26;             // ring cycles of core reset, longer than a flit takes to any node
+  int settle_late [CHANNELS];
+
+  task automatic check_settle(input int node);
+    longint settled_trip;
+    int travel;
+    logic [31:0] data;
+    bit ack;
+    bit error;
+    bit lost;
+    measure_trip(node, settled_trip);
+    // ring edges from sending a flit to the node taking it: pin register, node 8, three a slice, slice pin register
+    travel = (node == TOP_NODE) ? 2 : 3 * node + 4;
+    for (int step = 0; step < 12; step++) begin
+      @(posedge ring_clk);
+      fork
+        begin
+          core_reset_begin(settle_late);
+          core_cycles(5 * SETTLE_HOLD - 7);
+          core_reset_end();
+        end
+      join_none
+      ring_cycles(SETTLE_HOLD - travel - 1 + step);
+      ring_access(node, node == TOP_NODE ? REG_CHAN_CFG : REG_ID, 1'b0, 32'h0, data, ack, error, lost);
+      while (core_rst_n !== 1'b1) begin
+        @(posedge core_clk);
+      end
+      if (lost) begin
+        return;
+      end
+      if (!error) begin
+        note($sformatf("node %0d: performed %0d ring cycles after the core reset release, trip %0d, settled %0d",
+                       node, step, ring_trip, settled_trip));
+        if (step == 0) begin
+          fail($sformatf("node %0d performed an access that reached it with the core reset release", node));
+        end else if (ring_trip < settled_trip + 5) begin
+          fail($sformatf("node %0d answered the first access after a core reset in %0d ring cycles, %0d when settled",
+                         node, ring_trip, settled_trip));
+        end
+        return;
+      end
+    end
+    fail($sformatf("node %0d refused every access within 12 ring cycles of a core reset release", node));
   endtask
 
   // Ring reset alone in mid-traffic with a ring access in flight; core traffic keeps running
