@@ -1,10 +1,13 @@
 include = ["signoff/oxlip_pf.limits.toml", "signoff/oxlip_pf.bumps.toml"]
 design = "designs/oxlip_pf.json"
 
+[vars]
+layout = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base"
+
 [files]
 synth = "build/synth/oxlip_pf/oxlip_pf.v"
-def = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base/6_final.def"
-gds = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -72,6 +72,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_done.tcl
 export TOP_SLICE_INSERTION = slow 265.0 fast 139.1
+# The slices' registers are brought to at least this many ps after the top's mean at the slow corner, since
+# global routing later moved them 15 to 65 ps ahead of it.
+export TOP_SLICE_CLOCK_AIM = 20
 
 # ROUTING
 # Clock nets stay on M5 to M7, as the tree was built for. On the platform's lowest clock layer, M4, the

@@ -30,3 +30,12 @@ dict for { corner pins } [::clock_arrival::sinks core_clk] {
   }
 }
 close $report
+
+# Each register's latency, for mapping the spread over the die
+set latencies [open $::env(REPORTS_DIR)/${clock_report_stage}_latency.tsv w]
+dict for { corner pins } [::clock_arrival::sinks core_clk] {
+  dict for { pin time } $pins {
+    puts $latencies "$corner\t[get_full_name $pin]\t[format %.1f $time]"
+  }
+}
+close $latencies

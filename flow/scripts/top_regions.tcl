@@ -31,30 +31,6 @@ proc fence { block name boxes patterns } {
   utl::info FLW 1002 "Region $name holds $members instances in [llength $boxes] boxes"
 }
 
-# Splits the box west south east north around the launch boxes, which all share one band at the strip's
-# north edge.
-proc outside_launch { launch_boxes launch_south west south east north } {
-  if { $north <= $launch_south } {
-    return [list [list $west $south $east $north]]
-  }
-  set boxes [list [list $west $south $east $launch_south]]
-  set x $west
-  foreach box [lsort -integer -index 0 $launch_boxes] {
-    lassign $box box_west - box_east
-    if { $box_east <= $x || $box_west >= $east } {
-      continue
-    }
-    if { $box_west > $x } {
-      lappend boxes [list $x $launch_south $box_west $north]
-    }
-    set x [expr { max($x, $box_east) }]
-  }
-  if { $x < $east } {
-    lappend boxes [list $x $launch_south $east $north]
-  }
-  return $boxes
-}
-
 # STRIP AND WEST COLUMN
 # Their edges come from the lowest slice and the westmost slice.
 set strip_north [$core yMax]
@@ -67,39 +43,25 @@ foreach inst [$block getInsts] {
 }
 set strip_south [$core yMin]
 
-# DEMAND LAUNCH COPIES
-# Each slice column's launch copy stands in a box of its own at the north edge of the strip, under the
-# demand pins of the column's lower slice, so that the wires to both slices of the column run straight up.
-# In the channel port regions the copy of column 2 stood 75 to 120 um east of its pins, and its paths to
-# slice 6 were buffered along a detour through the congested middle of the strip.
-set launch_height [expr { round(8.64 * $dbu) }]
-set launch_south [expr { $strip_north - $launch_height }]
-set launch_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "pf_slice" || [[$inst getBBox] yMin] != $strip_north } {
-    continue
-  }
-  regexp {([0-9]+)$} [$inst getName] -> column
-  set west [expr { [[$inst getBBox] xMin] + round(22 * $dbu) }]
-  set east [expr { [[$inst getBBox] xMin] + round(58 * $dbu) }]
-  lappend launch_boxes [list $west $launch_south $east $strip_north]
-  fence $block strip_launch$column [list [list $west $launch_south $east $strip_north]] \
-    [list [format {g_dmd_launch\\\[%d\\\].*} $column]]
-}
-
 # DEMAND AND CANDIDATE LOGIC
 # Ingress and candidate steering share the middle of the strip, over the demand pins and the core clock, and
 # take the inner halves of the spans of channel ports 3 and 4 as well. Over the demand pins alone they filled
-# their region to the placement density, and global routing overflowed there.
+# their region to the placement density, and global routing overflowed there. The demand launch copy of
+# slice column 2 joins them, since the middle reaches under that column's demand pins.
 lassign [pin_span $block {pf_valid[3]} {pf_occ[12]}] port3_west port3_east
 lassign [pin_span $block {pf_valid[4]} {pf_occ[16]}] port4_west port4_east
 set middle_west [expr { ($port3_west + $port3_east) / 2 }]
 set middle_east [expr { ($port4_west + $port4_east) / 2 }]
-fence $block strip_middle [outside_launch $launch_boxes $launch_south $middle_west $strip_south $middle_east $strip_north] \
-  { u_dmd_ingress.* u_cand_steer.* }
+fence $block strip_middle [list [list $middle_west $strip_south $middle_east $strip_north]] \
+  { u_dmd_ingress.* u_cand_steer.* {g_dmd_launch\\\[2\\\].*} }
 
 # CHANNEL PORTS
-# Each port stands over its own pins.
+# Each port stands over its own pins. The demand launch copies of slice columns 0, 1 and 3 share the region
+# of the port under their column's demand pins. In channel port 4's region, the copy of column 2 stood 75 to
+# 120 um east of its pins, and its paths to slice 6 were buffered along a detour through the congested middle
+# of the strip (-211.5 ps at global route). A box of its own under the pins for each copy, 36 by 8.6 um at
+# the strip's north edge, overflowed global routing there.
+set launch_copies [dict create 2 {g_dmd_launch\\\[0\\\].*} 3 {g_dmd_launch\\\[1\\\].*} 5 {g_dmd_launch\\\[3\\\].*}]
 for { set channel 0 } { $channel < 8 } { incr channel } {
   lassign [pin_span $block "pf_valid\[$channel\]" "pf_occ\[[expr { 4 * $channel }]\]"] west east
   if { $channel == 3 } {
@@ -107,12 +69,46 @@ for { set channel 0 } { $channel < 8 } { incr channel } {
   } elseif { $channel == 4 } {
     set west $middle_east
   }
-  fence $block strip_chan_port$channel [outside_launch $launch_boxes $launch_south $west $strip_south $east $strip_north] \
-    [list u_chan_port$channel.*]
+  set patterns [list u_chan_port$channel.*]
+  if { [dict exists $launch_copies $channel] } {
+    lappend patterns [dict get $launch_copies $channel]
+  }
+  fence $block strip_chan_port$channel [list [list $west $strip_south $east $strip_north]] $patterns
 }
 
 # RING HEAD
 fence $block column_ring_head [list [list [$core xMin] $strip_north $column_east [$core yMax]]] u_ring_head.*
+
+# INVERTERS AFTER REGISTERS
+# The scan flops have only an inverting output, so synthesis puts an inverter after many of them, and that
+# inverter belongs to no unit. The one after a launch copy's register fans out to both slices of its
+# column and was placed 120 um up in the row channel beside the upper slice, which turned the lower slice's
+# wire into a loop of 935 ps (-95.1 ps at global route). A single-input cell of no unit that a unit's cell
+# drives joins that unit's region.
+set joined 0
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  if { [llength $inputs] != 1 || [set net [[lindex $inputs 0] getNet]] == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [set group [[$iterm getInst] getGroup]] != "NULL" } {
+      [$group getRegion] addInst $inst
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+utl::info FLW 1004 "$joined single-input cells joined the region of the unit that drives them"
 
 # CHANNELS BETWEEN THE LOWER SLICES
 # No cell stands in the three upright channels between the lower slices. Repair buffers for the upper row's
