@@ -1,7 +1,9 @@
 # LAYOUT FLOW
 # Each level runs the flow's stages under build/pnr/LEVEL. A stage redoes when the content of its inputs changes.
 PNR_DIR := $(abspath $(BUILD))/pnr
-PNR_THREADS ?= 4
+# Each level's layout runs on a fixed thread count, since results repeat exactly only at the same count.
+SLICE_PNR_THREADS ?= 4
+TOP_PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PNR_TECH_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -9,7 +11,7 @@ PNR_TECH_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The platform sets its list of barred cells over the design's, so this one goes on the command line. It
 # frees the scan flops for sizing and bars DFFHQx4, which has no scan twin.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(PNR_THREADS) $(PNR_FLOW_VARS) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_FLOW_VARS) \
   'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
 # OpenSTA's warnings for an SDC object that matches nothing
@@ -31,9 +33,9 @@ endef
 $(eval $(call level_dirs,SLICE,pf_slice))
 $(eval $(call level_dirs,TOP,oxlip_pf))
 
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
   SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: floorplan place floorplan-slice place-slice floorplan-top place-top check-floorplan
@@ -45,7 +47,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.def
 place-top: $(TOP_RESULTS)/3_place.def $(PNR_DIR)/oxlip_pf_placed.png
 
 # SLICE
-STAMP_FILES_slice-floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/pnr.mk flow/flow.mk flow/pf_slice/config.mk \
+STAMP_FILES_slice-floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/pnr.mk flow/pf_slice/config.mk \
   flow/scripts/slice_size.tcl flow/scripts/slice_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_macros.tcl \
   flow/scripts/slice_keepouts.tcl flow/scripts/slice_pdn.tcl flow/scripts/floorplan_done.tcl
 $(call content_stamp,slice-floorplan): $(SLICE_NETLIST) $(SLICE_SDC)
@@ -141,7 +143,7 @@ $(SLICE_RESULTS)/pf_slice.lef: $(SLICE_RESULTS)/3_place.def
 # TOP
 # The top takes the slice's routed hand-off views: abstract, GDS and a timing model per corner.
 TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/pf_slice,.lef .gds _slow.lib _fast.lib)
-STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/flow.mk flow/oxlip_pf/config.mk \
+STAMP_FILES_top-floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) tools/pnr.mk flow/oxlip_pf/config.mk \
   flow/scripts/top_size.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_pdn.tcl flow/scripts/floorplan_done.tcl $(TOP_SLICE_VIEWS)
 $(call content_stamp,top-floorplan): $(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_VIEWS)
@@ -181,8 +183,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-gr
 	$(TOP_FLOW) do-5_1_grt
 
 STAMP_FILES_top-route = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_route_done.tcl
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,top-route)
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,top-route)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
+
+# TOP TIMING ECO
+# The last setup and hold misses are repaired on the routed database, as a stage of its own that the finish
+# takes. Its log is 5_4_eco.log.
+.PHONY: eco-top
+eco-top: $(TOP_RESULTS)/5_route.odb
+STAMP_FILES_top-eco = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) tools/top_route_eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content_stamp,top-eco)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) do-5_route.sdc
 
 STAMP_FILES_top-final = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_final_prepare.tcl \
   flow/scripts/top_final_done.tcl
