@@ -79,16 +79,22 @@ check-floorplan-slice-def:
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Each level is rebuilt to GDS, then judged whole by the sign-off command, then by the project's own checks
-# that the command does not make. The top's layout beyond placement is not in the flow yet, so its target
-# stops at the checks that its placed database and netlist allow.
-.PHONY: signoff signoff-slice signoff-top own-checks
+# Each level is rebuilt to GDS, then judged whole by the sign-off command, the slice first since the top's
+# run needs the slice's. The project's own checks cover what the command does not measure. The top's feed
+# points must match the routed top's M9 straps.
+.PHONY: signoff signoff-slice signoff-top own-checks bump-sources-check
 signoff: signoff-slice signoff-top own-checks
 signoff-slice: views-slice
 	signoff run signoff/pf_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pf_slice
-signoff-top: place-top
+signoff-top: gds-top views-slice bump-sources-check | signoff-slice
 	signoff run signoff/oxlip_pf.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/oxlip_pf
-own-checks: four-state scan-sim-slice scan-sim-slice-bad check-floorplan check-floorplan-bad
+bump-sources-check: $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(BUILD)/bumps
+	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/bumps/oxlip_pf.bumps.toml
+	diff signoff/oxlip_pf.bumps.toml $(BUILD)/bumps/oxlip_pf.bumps.toml
+own-checks: gds-top
+	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
+	  check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= model four-state test-top test-slice mutants synth-slice eqcheck-slice place-slice check-floorplan-slice \

@@ -4,4 +4,4 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # ROUTED VIEW
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution 0.4 $::env(IMAGE)
