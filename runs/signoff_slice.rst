@@ -130,3 +130,26 @@ exceptions, sdc, crossings, bench, coverage, rtl, power, drc, gatesim and ir. Th
 passed too; the check failed only because the pending row for it no longer covered a failure, and the row
 was then removed. The run was stopped by its 4,000 s time limit before the mutants and the record
 reported, so ``runs/signoff.csv`` is not written yet, and the next whole run has to show the verdict.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The third whole run (``-j 8 --record``, started on commit ``9246c75``, 58 minutes beside layout runs of the
+top) judged the routed slice of ``3e652ae``. The bench file gained the hot-zone pool and ring-settle checks
+(``fef2856``) while the run was going, so the bench, coverage, gate-level and mutant items may have read
+either copy of it.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2024 s
+   PASS  clocks       16 of 16 items passed, 2737 s
+   PASS  ir           2 of 2 items passed, 3124 s
+   PASS  drc          3 of 3 items passed, 3166 s
+   PASS  mutants      2 of 2 items passed, 3323 s
+   PASS  gatesim      24 of 24 items passed, 3493 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack +56.1 ps, hold slack +7.4 ps, 22.95 mW, 14,547 synthesized
+cells, wire 159,147 um. The slice was later rebuilt from synthesis at the same thread count, and its DEF's
+components and wires came out identical.
