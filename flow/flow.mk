@@ -103,8 +103,8 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
 SLICE_VIEWS := $(abspath $(BUILD))/views/pf_slice
 SLICE_VIEW_RUN = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl VIEW_DIR=$(SLICE_VIEWS)
 .PHONY: views-slice
-views-slice: $(addprefix $(SLICE_VIEWS)/pf_slice,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-  .func.sdc .shift.sdc)
+views-slice: $(addprefix $(SLICE_VIEWS)/pf_slice,.gds .lef .v _slow.lib _fast.lib _typical.lib _slow.spef \
+  _fast.spef .func.sdc .shift.sdc)
 
 $(SLICE_VIEWS)/nodrive/pf_slice.%.sdc: constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS)
 	@mkdir -p $(@D)
@@ -112,9 +112,10 @@ $(SLICE_VIEWS)/nodrive/pf_slice.%.sdc: constraints/pf_slice.%.sdc $(SLICE_SDC_PA
 	sed -e '/^set_driving_cell/d' -e 's|^source constraints/pf_slice.shared.sdc|source $(@D)/pf_slice.shared.sdc|' $< > $@
 	! grep -q set_driving_cell $@ $(@D)/pf_slice.shared.sdc
 
+# The typical view serves the top's power figures. The platform names its libraries TC.
 $(SLICE_VIEWS)/pf_slice_%.lib: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/nodrive/pf_slice.func.sdc flow/scripts/slice_views.tcl
 	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_KIND=timing VIEW_CORNER=$* \
-	  VIEW_SDC=$(SLICE_VIEWS)/nodrive/pf_slice.func.sdc
+	  VIEW_SDC=$(SLICE_VIEWS)/nodrive/pf_slice.func.sdc 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 $(SLICE_VIEWS)/pf_slice_%.spef: $(SLICE_VIEWS)/pf_slice_%.lib
 	test -s $@
 

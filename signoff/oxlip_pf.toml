@@ -60,7 +60,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "pf_slice"
 lef = "build/views/pf_slice/pf_slice.lef"
 gds = "build/views/pf_slice/pf_slice.gds"
-lib = { slow = "build/views/pf_slice/pf_slice_slow.lib", fast = "build/views/pf_slice/pf_slice_fast.lib" }
+lib = { slow = "build/views/pf_slice/pf_slice_slow.lib", typical = "build/views/pf_slice/pf_slice_typical.lib", fast = "build/views/pf_slice/pf_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
