@@ -980,7 +980,30 @@ module oxlip_pf_tb;
 
   // End of a run: ports drained, counters against what the bench saw, prefetches against the vector file
   // and against the bench's own replay of its traffic.
+  // Runs call final_check from many places. Each call hands its flags to one checking process and waits, so
+  // the checks are compiled once and not at every call.
+  bit final_pending = 1'b0;
+  bit final_use_file;
+  bit final_use_model;
+  bit final_model_counters;
+
   task automatic final_check(input bit use_file, input bit use_model, input bit model_counters);
+    final_use_file = use_file;
+    final_use_model = use_model;
+    final_model_counters = model_counters;
+    final_pending = 1'b1;
+    wait (final_pending == 1'b0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (final_pending == 1'b1);
+      run_final_check(final_use_file, final_use_model, final_model_counters);
+      final_pending = 1'b0;
+    end
+  end
+
+  task automatic run_final_check(input bit use_file, input bit use_model, input bit model_counters);
     count_map_t     seen;
     count_map_t     expected;
     count_map_t     scratch;
@@ -1307,12 +1330,111 @@ module oxlip_pf_tb;
 
   // R5 in part: every stride +-1..+-16 and the edges of the zone
   task automatic run_strides();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     open_ports(32);
     load_case("strides");
     drain(60);
     final_check(1'b1, 1'b0, 1'b0);
     check_info_hits();
+    check_stride_choice();
+  endtask
+
+  // Stride order: 0 for +1, 1 for -1, 2 for +2 and so on
+  function automatic int stride_at(input int position);
+    return (position % 2 == 0) ? position / 2 + 1 : -(position / 2 + 1);
+  endfunction
+
+  // A row in which the strides at the given order positions qualify for line t, if the zone's bounds allow
+  function automatic bit stride_row(input int t, input int positions [$], output logic [127:0] row);
+    int k;
+    row = '0;
+    foreach (positions[i]) begin
+      k = stride_at(positions[i]);
+      if (t - 2 * k < 0 || t - 2 * k > 63 || t + k < 0 || t + k > 63) begin
+        return 1'b0;
+      end
+      row = set_state(row, t - k, 1);
+      row = set_state(row, t - 2 * k, 1);
+    end
+    foreach (positions[i]) begin
+      if (line_state(row, t + stride_at(positions[i])) != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Marks the lines of a zone in which exactly the given first and second stride lead, with the third behind
+  // them if there is one (-1 for none). Returns 0 when no line t fits them in the zone.
+  function automatic bit add_stride_zone(input int first, input int second, input int third, input int lane,
+                                         output logic [39:0] test);
+    logic [33:0]  zone;
+    logic [127:0] row;
+    int           positions [$];
+    int           qualifying [$];
+    positions = '{first, second};
+    if (third >= 0) begin
+      positions.push_back(third);
+    end
+    for (int t = 0; t < 64; t++) begin
+      if (stride_row(t, positions, row)) begin
+        qualifying.delete();
+        for (int position = 0; position < 32; position++) begin
+          if (stride_qualifies(row, t, stride_at(position))) begin
+            qualifying.push_back(position);
+          end
+        end
+        if (qualifying.size() == positions.size() && qualifying[0] == first && qualifying[1] == second) begin
+          zone = pick_zone(-1, -1);
+          for (int line = 0; line < 64; line++) begin
+            if (line_state(row, line) == 1) begin
+              push_demand(lane, line_of(zone, line), 1'b0);
+            end
+          end
+          test = line_of(zone, t);
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every pair of first and second qualifying stride, alone and with the nearest third that fits: the lines are
+  // marked accessed with candidates off, then one demand per zone at t with candidates on.
+  task automatic check_stride_choice();
+    logic [39:0] test;
+    logic [39:0] tests [$];
+    int          lane;
+    lane = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      set_ctrl(s, 32'h0);
+    end
+    for (int first = 0; first < 32; first++) begin
+      for (int second = first + 1; second < 32; second++) begin
+        if (add_stride_zone(first, second, -1, lane, test)) begin
+          tests.push_back(test);
+          lane = (lane + 1) % LANES;
+        end
+        for (int third = second + 1; third < 32; third++) begin
+          if (add_stride_zone(first, second, third, lane, test)) begin
+            tests.push_back(test);
+            lane = (lane + 1) % LANES;
+            break;
+          end
+        end
+      end
+    end
+    drain(40);
+    for (int s = 0; s < SLICES; s++) begin
+      set_ctrl(s, 32'h1);
+    end
+    // one lookup a cycle, so no channel queue fills and every candidate is seen
+    foreach (tests[i]) begin
+      push_demand(0, tests[i], 1'b0);
+    end
+    note($sformatf("stride choice: %0d zones with a chosen first and second stride", tests.size()));
+    drain(60);
+    final_check(1'b0, 1'b1, 1'b0);
   endtask
 
   // R4: two zones in opposite banks of one slice, one idle cycle, then alternating arrivals on one lane
@@ -1321,7 +1443,7 @@ module oxlip_pf_tb;
     longint last_cycle;
     longint rate;
     int count;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     open_ports(32);
     load_case("bank_alternate");
     drain(60);
@@ -1345,6 +1467,39 @@ module oxlip_pf_tb;
     end
     final_check(1'b1, 1'b0, 1'b0);
     check_info_hits();
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        queue_bursts(s, bank);
+      end
+    end
+    drain(60);
+    final_check(1'b0, 1'b1, 1'b0);
+  endtask
+
+  // Bursts of four demands a cycle into one bank from its full pool. Each round adds 17 demands to the bank,
+  // so four rounds start the burst at each position modulo four in the bank queue, and the wrap of the queue
+  // meets three and four writes in one cycle. Each lane walks its zone line by line, so a demand lost or
+  // taken out of order changes the prefetches.
+  task automatic queue_bursts(input int target, input int bank);
+    logic [33:0] zones [LANES];
+    int next_line [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      zones[lane] = pick_zone(target, bank);
+      next_line[lane] = 0;
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_demand(lane, line_of(zones[lane], next_line[lane]), 1'b0);
+          next_line[lane]++;
+        end
+      end
+      push_demand(round, line_of(zones[round], next_line[round]), 1'b0);
+      next_line[round]++;
+      wait_lanes_empty(2000);
+      core_cycles(60);
+    end
   endtask
 
   // R3: four lanes on one hot zone of one bank, each lane served within a bounded wait; then mixed traffic at four
@@ -1684,14 +1839,23 @@ module oxlip_pf_tb;
   localparam int SETTLE_HOLD = 26;             // ring cycles of core reset, longer than a flit takes to any node
   int settle_late [CHANNELS];
 
+  //
+  // Demands for the slice wait at two lanes through each reset. No demand reaches a slice before it has
+  // cleared its tags and returned its credits, so the STATUS read performed in the tag clear must show both
+  // bank queues empty.
   task automatic check_settle(input int node);
     longint settled_trip;
     int travel;
     logic [31:0] data;
+    logic [33:0] zones [2];
     bit ack;
     bit error;
     bit lost;
     measure_trip(node, settled_trip);
+    if (node != TOP_NODE) begin
+      zones[0] = pick_zone(node, 0);
+      zones[1] = pick_zone(node, 1);
+    end
     // ring edges from sending a flit to the node taking it: pin register, node 8, three a slice, slice pin register
     travel = (node == TOP_NODE) ? 2 : 3 * node + 4;
     for (int step = 0; step < 12; step++) begin
@@ -1699,12 +1863,16 @@ module oxlip_pf_tb;
       fork
         begin
           core_reset_begin(settle_late);
+          if (node != TOP_NODE && lanes_empty()) begin
+            push_demand(0, line_of(zones[0], step), 1'b0);
+            push_demand(1, line_of(zones[1], step), 1'b0);
+          end
           core_cycles(5 * SETTLE_HOLD - 7);
           core_reset_end();
         end
       join_none
       ring_cycles(SETTLE_HOLD - travel - 1 + step);
-      ring_access(node, node == TOP_NODE ? REG_CHAN_CFG : REG_ID, 1'b0, 32'h0, data, ack, error, lost);
+      ring_access(node, node == TOP_NODE ? REG_CHAN_CFG : REG_STATUS, 1'b0, 32'h0, data, ack, error, lost);
       while (core_rst_n !== 1'b1) begin
         @(posedge core_clk);
       end
@@ -1719,6 +1887,12 @@ module oxlip_pf_tb;
         end else if (ring_trip < settled_trip + 5) begin
           fail($sformatf("node %0d answered the first access after a core reset in %0d ring cycles, %0d when settled",
                          node, ring_trip, settled_trip));
+        end
+        if (node != TOP_NODE && data[0] !== 1'b0) begin
+          fail($sformatf("slice %0d reported its tags cleared %0d ring cycles after a core reset", node, step));
+        end else if (node != TOP_NODE && (data[12:8] != 0 || data[20:16] != 0)) begin
+          fail($sformatf("slice %0d holds %0d and %0d demands in its bank queues during the tag clear", node,
+                         data[12:8], data[20:16]));
         end
         return;
       end
@@ -1766,6 +1940,46 @@ module oxlip_pf_tb;
     expect_reg(TOP_NODE, REG_CHAN_CFG + 6, {16'h0, 4'd13, 4'd9, 2'b00, 6'd31}, "top register across ring reset");
     drain(100);
     final_check(1'b0, 1'b1, 1'b1);
+
+    check_ring_settle(TOP_NODE);
+    check_ring_settle(0);
+    check_ring_settle(1);
+  endtask
+
+  // Settle time after a ring reset. The synchronized ring reset reaches node 8 and the ring pin registers
+  // through two flops, so they leave reset from the third ring edge after the release, and every slice node two
+  // edges later (slice pin register and the slice's own). A flit sampled at the pins on the fourth edge reaches
+  // node 8 on the fifth and slice s on the (3s + 7)th edge. A node raises its first request seven cycles after it
+  // leaves reset, so the access comes back late by that difference, less a cycle for where the seven are counted
+  // from. Nodes further along the ring see the flit after their settle time.
+  task automatic check_ring_settle(input int node);
+    longint settled_trip;
+    int arrival;
+    int leaves_reset;
+    int bound;
+    logic [31:0] data;
+    bit ack;
+    bit error;
+    bit lost;
+    measure_trip(node, settled_trip);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    ring_cycles(12);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    ring_cycles(2);
+    ring_access(node, node == TOP_NODE ? REG_CHAN_CFG : REG_ID, 1'b0, 32'h0, data, ack, error, lost);
+    arrival = (node == TOP_NODE) ? 5 : 3 * node + 7;
+    leaves_reset = (node == TOP_NODE) ? 3 : 5;
+    bound = leaves_reset + 7 - arrival - 1;
+    note($sformatf("node %0d: first access after a ring reset came back in %0d ring cycles, %0d when settled", node,
+                   ring_trip, settled_trip));
+    if (lost || error) begin
+      fail($sformatf("node %0d lost or refused the access sampled on the fourth ring edge after a ring reset", node));
+    end else if (ring_trip < settled_trip + bound) begin
+      fail($sformatf("node %0d answered the first access after a ring reset in %0d ring cycles, at least %0d expected",
+                     node, ring_trip, settled_trip + bound));
+    end
   endtask
 
   // R6: one channel never returns credits while demands run at four per cycle
