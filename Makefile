@@ -97,8 +97,13 @@ own-checks: gds-top
 	  check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad
 
 # CONTINUOUS INTEGRATION
+# CI places only the slice, so its SLVT check reads the placed slice.
+.PHONY: check-slvt-placed
+check-slvt-placed: $(SLICE_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory check-slvt-slice check-slvt-bad CHECK_SLICE_DEF=$<
+
 CI_STEPS ?= model four-state test-top test-slice mutants synth-slice eqcheck-slice place-slice check-floorplan-slice \
-  check-floorplan-bad synth-top early-slice early-top
+  check-floorplan-bad check-slvt-placed synth-top early-slice early-top
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
