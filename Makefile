@@ -78,6 +78,12 @@ check-floorplan-slice-def:
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
+# The same check on the routed top, whose repair buffers lengthen the paths from the scan pins.
+.PHONY: check-routed-top
+check-routed-top: $(TOP_RESULTS)/6_final.def
+	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
 # SIGN-OFF
 # Each level is rebuilt to GDS, then judged whole by the sign-off command, the slice first since the top's
 # run needs the slice's. The project's own checks cover what the command does not measure. The top's feed
@@ -94,7 +100,7 @@ bump-sources-check: $(TOP_RESULTS)/6_final.def
 	diff signoff/oxlip_pf.bumps.toml $(BUILD)/bumps/oxlip_pf.bumps.toml
 own-checks: gds-top
 	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
-	  check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad
+	  check-floorplan check-floorplan-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad
 
 # CONTINUOUS INTEGRATION
 # CI places only the slice, so its SLVT check reads the placed slice.

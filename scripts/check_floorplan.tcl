@@ -132,7 +132,7 @@ proc check_scan { block chains } {
   set into_slices 0
   foreach bterm [$block getBTerms] {
     if { [string match scan_in* [$bterm getName]] && [$bterm getNet] != "NULL" } {
-      switch [chain_start [$bterm getNet] 20] {
+      switch [chain_start [$bterm getNet] 64] {
         flop { incr own }
         slice { incr into_slices }
       }
@@ -239,7 +239,7 @@ proc chain_loads { net parity } {
     set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
       lappend found [list flop $inst $parity]
-    } elseif { [regexp {^(BUF|INV|HB)} $master] && $parity < 16 } {
+    } elseif { [regexp {^(BUF|INV|HB)} $master] && $parity < 64 } {
       set step [expr { [string match INV* $master] ? 1 : 0 }]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
