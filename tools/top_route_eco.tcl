@@ -38,7 +38,9 @@ repair_clock_tree -max_skew 30 -route_args $route_args -extract_args $extract_ar
 eco_figures "after the clock tree"
 
 # SETUP AND HOLD
-repair_routed_timing -rounds 4 -hold_margin 5 -route_args $route_args -extract_args $extract_args
+# The sign-off's timing read the first ECO's result 8.6 ps worse than this extraction did (+1.0 against
+# -8.6 ps at the slow corner), so setup is repaired with 20 ps in hand.
+repair_routed_timing -rounds 4 -setup_margin 20 -hold_margin 5 -route_args $route_args -extract_args $extract_args
 eco_figures "after the timing repair"
 
 # FILL AND SUPPLY
