@@ -1,5 +1,7 @@
 include = ["signoff/oxlip_pf.limits.toml", "signoff/oxlip_pf.bumps.toml"]
 design = "designs/oxlip_pf.json"
+# The top is read flat with its eight slices, so every tool gets three times its usual time.
+patience = 3
 
 [vars]
 layout = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base"
