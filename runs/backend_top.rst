@@ -306,3 +306,5 @@ Not checked
 - No sign-off of the top was run. Slice timing comes from the routed slice's models.
 - The placed utilization of the top's cells in the middle region, IR drop and the power grid's via cut
   pitches were not rechecked after the strip grew.
+
+The runs that followed, to a routed top with its GDS and a timing ECO, are recorded in ``runs/route_top.rst``.

@@ -14,3 +14,8 @@ top RTL fixes after placement (runs/floorplan_top.rst),2026-12-20,oxlip_pf,detai
 slice bypass from S0 (runs/floorplan_slice.rst),2026-12-20,pf_slice,detailed placement,0.0529,0,,,,6375,de7a228
 top placement with setup repair (runs/backend_top.rst),2026-12-20,oxlip_pf,detailed placement,-0.0086,-0.0086,,,,,7c3b6d8
 slice whole sign-off (runs/signoff_slice.rst),2026-12-20,pf_slice,sign-off,0.0405,0,0.0093,0,0,3110,8677ddb
+top routing run 5 (launch boxes; runs/route_top.rst),2026-12-20,oxlip_pf,global route failed (GRT-0232),0.0116,,0.0100,25474,,,f38060f
+top routing run 6 (launch copies in port regions),2026-12-20,oxlip_pf,global route,-0.0951,-23.135,0.0014,13117,,,65abe62 less the inverter step
+top routing run 7 (inverters join their unit),2026-12-20,oxlip_pf,detailed route,-0.0587,-9.529,0.0059,2766,0,,65abe62
+top routing run 8 (timing ECO),2026-12-20,oxlip_pf,GDS,-0.0023,-0.0023,0.0089,,0,,141e2ac
+top routing run 9 (ECO with 20 ps in hand),2026-12-20,oxlip_pf,GDS,0.0149,0,0.0092,,0,9166,171007f
