@@ -1443,7 +1443,7 @@ module oxlip_pf_tb;
     longint last_cycle;
     longint rate;
     int count;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     open_ports(32);
     load_case("bank_alternate");
     drain(60);
@@ -1477,28 +1477,37 @@ module oxlip_pf_tb;
     final_check(1'b0, 1'b1, 1'b0);
   endtask
 
-  // Bursts of four demands a cycle into one bank from its full pool. Each round adds 17 demands to the bank,
-  // so four rounds start the burst at each position modulo four in the bank queue, and the wrap of the queue
-  // meets three and four writes in one cycle. Each lane walks its zone line by line, so a demand lost or
-  // taken out of order changes the prefetches.
+  // Bursts into one bank from its full pool. The four lanes start together, so each is granted BANK_CREDITS / 4
+  // demands, four grants a cycle, and fills its two-entry skid before dmd_ready falls. Each round adds 29 demands
+  // to the bank, so four rounds start the burst at each position modulo four in the bank queue, and the wrap of
+  // the queue meets three and four writes in one cycle. Each lane walks its zone line by line, so a demand lost
+  // or taken out of order changes the prefetches.
   task automatic queue_bursts(input int target, input int bank);
     logic [33:0] zones [LANES];
     int next_line [LANES];
+    int taken_first;
+    longint burst_from;
     for (int lane = 0; lane < LANES; lane++) begin
       zones[lane] = pick_zone(target, bank);
       next_line[lane] = 0;
     end
     for (int round = 0; round < 4; round++) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
+      burst_from = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < (lane == round ? 8 : 7); i++) begin
           push_demand(lane, line_of(zones[lane], next_line[lane]), 1'b0);
           next_line[lane]++;
         end
       end
-      push_demand(round, line_of(zones[round], next_line[round]), 1'b0);
-      next_line[round]++;
       wait_lanes_empty(2000);
-      core_cycles(60);
+      for (int lane = 0; lane < LANES; lane++) begin
+        taken_first = accepted_before_refusal(lane, burst_from);
+        if (taken_first < BANK_CREDITS / LANES + 2) begin
+          fail($sformatf("slice %0d bank %0d: lane %0d was refused after %0d demands from a full pool, %0d expected",
+                         target, bank, lane, taken_first, BANK_CREDITS / LANES + 2));
+        end
+      end
+      core_cycles(100);
     end
   endtask
 
