@@ -1439,6 +1439,10 @@ module oxlip_pf_tb;
 
   // R4: two zones in opposite banks of one slice, one idle cycle, then alternating arrivals on one lane
   task automatic run_bank_alternate();
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
     longint first_cycle;
     longint last_cycle;
     longint rate;
@@ -1469,8 +1473,16 @@ module oxlip_pf_tb;
     check_info_hits();
 
     for (int s = 0; s < SLICES; s++) begin
+      reg_read(s, REG_LOOKUPS, lookups_before);
+      reg_read(s, REG_HITS, hits_before);
       for (int bank = 0; bank < 2; bank++) begin
         queue_bursts(s, bank);
+      end
+      reg_read(s, REG_LOOKUPS, lookups_after);
+      reg_read(s, REG_HITS, hits_after);
+      if (lookups_after - lookups_before != 32'(8 * 29) || hits_after != hits_before) begin
+        fail($sformatf("slice %0d: %0d lookups and %0d hits for %0d demands to new zones", s,
+                       lookups_after - lookups_before, hits_after - hits_before, 8 * 29));
       end
     end
     drain(60);
@@ -1480,23 +1492,16 @@ module oxlip_pf_tb;
   // Bursts into one bank from its full pool. The four lanes start together, so each is granted BANK_CREDITS / 4
   // demands, four grants a cycle, and fills its two-entry skid before dmd_ready falls. Each round adds 29 demands
   // to the bank, so four rounds start the burst at each position modulo four in the bank queue, and the wrap of
-  // the queue meets three and four writes in one cycle. Each lane walks its zone line by line, so a demand lost
-  // or taken out of order changes the prefetches.
+  // the queue meets three and four writes in one cycle. Every demand is the first of its zone, so every lookup
+  // misses, and a queue entry lost and replaced by an older one shows as a hit.
   task automatic queue_bursts(input int target, input int bank);
-    logic [33:0] zones [LANES];
-    int next_line [LANES];
     int taken_first;
     longint burst_from;
-    for (int lane = 0; lane < LANES; lane++) begin
-      zones[lane] = pick_zone(target, bank);
-      next_line[lane] = 0;
-    end
     for (int round = 0; round < 4; round++) begin
       burst_from = cycle;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int i = 0; i < (lane == round ? 8 : 7); i++) begin
-          push_demand(lane, line_of(zones[lane], next_line[lane]), 1'b0);
-          next_line[lane]++;
+          push_demand(lane, line_of(pick_zone(target, bank), 32), 1'b0);
         end
       end
       wait_lanes_empty(2000);
