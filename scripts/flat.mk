@@ -31,8 +31,10 @@ FLAT_VERDICT ?= PASSED
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
+# Every run goes to its end even when another fails.
 .PHONY: flat-timing flat-timing-dev flat-timing-bad flat-timing-dev-bad $(addprefix flat-timing-,$(FLAT_RUNS))
-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing:
+	$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_RUNS))
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT_DIR)/$*
@@ -44,7 +46,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(call flat_corner,$*)) \
 	  FLAT_DEV_NO_TOP_SPEF=$(FLAT_DEV_NO_TOP_SPEF) \
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*/sta.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|SKIP) |^session:|^flat timing ' $(FLAT_DIR)/$*/sta.log > $(FLAT_DIR)/$*/result.txt || true; \
+	grep -E '^(PASS|FAIL|SKIP|NOTE) |^session:|^flat timing ' $(FLAT_DIR)/$*/sta.log > $(FLAT_DIR)/$*/result.txt || true; \
 	cat $(FLAT_DIR)/$*/result.txt; \
 	items=$$(grep -cE '^(PASS|FAIL|SKIP) ' $(FLAT_DIR)/$*/result.txt || true); \
 	test "$$items" -eq $(FLAT_ITEMS) || { echo "flat timing $*: $$items result lines, $(FLAT_ITEMS) expected"; exit 1; }; \
@@ -74,14 +76,15 @@ flat-timing-dev: $(FLAT_DEV_NETLIST)
 	  FLAT_TOP_SPEF_slow= FLAT_TOP_SPEF_fast= FLAT_DEV_NO_TOP_SPEF=1 FLAT_VERDICT=INCOMPLETE
 
 # BAD INPUT
-# A copy of the slice's slow SPEF with the resistance of its dmd_valid[0] port net multiplied by 2000 must fail
-# setup inside every slice.
-FLAT_BAD_NET ?= dmd_valid[0]
-FLAT_BAD_FACTOR ?= 2000
+# A copy of the slice's slow SPEF in which the wire into the D pin of the dmd_valid[0] port register has its
+# resistance multiplied by 100000 must fail setup inside every slice. A wire wholly inside the slice is
+# chosen, so that only the slice's SPEF can carry the fault.
+FLAT_BAD_LOAD ?= dmd_valid_q[0]$$_DFF_P_/D
+FLAT_BAD_FACTOR ?= 100000
 flat-timing-bad:
 	@mkdir -p $(FLAT_DIR)/bad
-	$(PYTHON) scripts/spef_scale_net.py $(FLAT_SLICE_SPEF_slow) $(FLAT_DIR)/bad/pf_slice_slow.spef \
-	  '$(FLAT_BAD_NET)' $(FLAT_BAD_FACTOR)
+	$(PYTHON) scripts/spef_scale_net.py $(FLAT_SLICE_SPEF_slow) $(FLAT_DIR)/bad/pf_slice_slow.spef $(FLAT_BAD_FACTOR) \
+	  --load '$(FLAT_BAD_LOAD)'
 	@if $(MAKE) --no-print-directory flat-timing-func-slow FLAT_DIR=$(FLAT_DIR)/bad \
 	  FLAT_SLICE_SPEF_slow=$(FLAT_DIR)/bad/pf_slice_slow.spef > $(FLAT_DIR)/bad/make.log 2>&1; then \
 	  echo "flat timing passed a slice SPEF with a scaled net"; exit 1; fi

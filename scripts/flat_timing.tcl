@@ -183,8 +183,16 @@ if { [catch {
   source $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
 
+  # OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1, which in shift mode would leave
+  # every register behind a clock gate untimed. The gates' own SE pins are held at 0 instead, so the clock
+  # passes by the cell's rising arc while every scan flop still sees scan_en. In functional mode the pins are
+  # at 0 already.
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  puts "NOTE clock gates             SE held at 0 on [llength $gates] ICG cells"
+
   # UNCONSTRAINED ENDPOINTS
-  check_setup -unconstrained_endpoints > $out/unconstrained.rpt
+  check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
   set file [open $out/unconstrained.rpt]
   set text [read $file]
   close $file
