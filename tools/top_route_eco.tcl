@@ -30,6 +30,64 @@ proc eco_figures { label } {
 remove_fillers
 eco_figures "before the ECO"
 
+# PORT BUFFERS
+# Synthesis hashes the demand addresses straight from their pins, and placement buffered only some of the
+# ports, so 34 ports met logic with no buffer between (sign-off electrical check). Every signal port whose
+# net reaches anything but a buffer or a register gets a buffer at the pin, which later repairs keep.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set touched {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || [regexp {^(BUF|SDF|DFF|ICG)} [$master getName]] } {
+      continue
+    }
+    set bare 1
+  }
+  if { !$bare || [$bterm getName] in { core_clk ring_clk } } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 2 * $dbu), [$die xMax] - 2 * $dbu) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 2 * $dbu), [$die yMax] - 2 * $dbu) }]
+  lappend touched [list [$net getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach entry $touched {
+  lassign $entry net_name x y
+  set net [$block findNet $net_name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  insert_buffer -net [get_nets $net_name] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+global_route -end_incremental
+detailed_route {*}$route_args
+set port_buffers [get_cells port_buffer*]
+set_dont_touch $port_buffers
+utl::info FLW 1503 "[llength $port_buffers] ports got a buffer"
+eco_figures "after the port buffers"
+
 # CLOCK TREE
 # Global routing spread the top's registers from about 20 ps of skew at the tree to 65 ps, the east end of
 # the strip early and the west end late. The tree is evened out on its routed wires first, since every
