@@ -108,7 +108,7 @@ own-checks: gds-top
 check-slvt-placed: $(SLICE_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-slice check-slvt-bad CHECK_SLICE_DEF=$<
 
-CI_STEPS ?= model four-state test-top test-slice mutants synth-slice eqcheck-slice place-slice check-floorplan-slice \
+CI_STEPS ?= model four-state test-top test-slice mutants coverage synth-slice eqcheck-slice place-slice check-floorplan-slice \
   check-floorplan-bad check-slvt-placed synth-top early-slice early-top
 .PHONY: ci
 ci:
