@@ -101,3 +101,163 @@ total power. The slices are fed by the top's grid and hold their own drop to 1%.
 SRAM views, so the eight draw about 183 mW. The slice's own drop is 0.31% in that run. A chip that feeds
 the straps only at the block's edges must run the top's IR check again with its own feed points.
 Signals use M1 to M7, and M8 and M9 carry only power.
+
+Flat timing
+===========
+
+The sign-off command times the top with each slice as its Liberty model, so it never sees a path
+inside a slice together with the top's clock tree. We also time the two levels flat in OpenSTA. The
+top's netlist and the slice's netlist are read together, so the eight slices carry all their cells.
+The top's SPEF is read first, and then the slice's SPEF of the same corner once under each instance
+(``read_spef -path u_slice0`` up to ``u_slice7``). Liberty is that of one corner for the standard
+cells of all three flavours and for both SRAMs. The top's SDC of the mode follows, with clocks
+propagated. Each mode (``func``, ``shift``) and corner (slow, fast) runs in a session of its own, so
+that no corner's delays leak into another's.
+
+Endpoints are reported in nine groups: one for each ``u_slice<i>``, which holds every endpoint under
+that instance (its SRAM pins included), and one for the top's own registers, clock gates and output
+ports. A top cell whose name only begins with ``u_slice<i>`` (the strap ties) belongs to the top. For
+each group the run gives the worst setup and hold slack and the number of failing endpoints, and it
+writes the worst path of each group to ``paths.rpt``.
+
+A run passes only when all of the following hold:
+
+* every input file is there, the top's SPEF included;
+* every driver whose net reaches a load is annotated in full. A driver with no load, such as an
+  adder's unused carry output, has no wire to annotate, so it is listed in ``annotation.rpt`` and
+  counted but does not fail;
+* ``check_setup`` finds no unconstrained endpoint;
+* no endpoint in any group has negative setup or hold slack;
+* the session prints all 23 result lines and the verdict ``PASSED``.
+
+Note that the SDC takes its port budgets from the mean clock arrival of all registers it sees. Read
+flat, that mean includes the slices' registers, whereas the top's sign-off run counts only the top's
+own, so port paths can differ between the two.
+
+OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1, which in shift mode would
+leave every register behind a clock gate untimed. The run therefore holds SE at 0 on the clock gates
+alone, and the scan flops still see ``scan_en`` at 1. The gates' enable checks are then timed in
+shift mode too, which is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - run
+   * - ``make -j2 flat-timing``
+     - the four sessions on the routed top, two at a time
+   * - ``make flat-timing-bad``
+     - ``func`` at the slow corner with a copy of the slice's SPEF in which the wire into the D pin
+       of the ``dmd_valid[0]`` port register has its resistance multiplied by 100000. It must fail
+       setup in all eight slices.
+   * - ``make -j2 flat-timing-dev``
+     - the four sessions on the top after global routing, without the top's SPEF. The top's own nets
+       are not judged, so the run ends ``INCOMPLETE`` at best.
+
+The four sessions of ``flat-timing-dev`` on the top after its global routing, with the
+slice's routed netlist and SPEF, gave the figures below. The top's own nets carry no parasitics
+there, so its figures are not final. Every session also failed on two unconstrained endpoints, the
+D pins of the first stages of the two reset synchronizers, whose reset pins have a
+``set_max_delay`` bound but no input delay in the top's SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - mode, corner
+     - setup, top (ps)
+     - setup, slices (ps)
+     - hold, top (ps)
+     - hold, slices (ps)
+     - session
+   * - func, slow
+     - -0.6 (1 failing)
+     - +47.9
+     - -12.3 (4 failing)
+     - +27.1
+     - 558 s, 4.0 GB
+   * - func, fast
+     - +225.0
+     - +422.9
+     - -13.7 (16 failing)
+     - +11.1
+     - 563 s, 3.8 GB
+   * - shift, slow
+     - +341.8
+     - +294.8
+     - -12.3 (4 failing)
+     - +17.5
+     - 536 s, 4.0 GB
+   * - shift, fast
+     - +677.3
+     - +666.2
+     - -13.7 (16 failing)
+     - +11.1
+     - 490 s, 3.8 GB
+
+The slices' worst figure is the same in all eight, within 20 ps. The top's setup miss is the
+``pf_occ[21]`` input path, and its hold misses are scan links between the top's own registers. The
+bad run failed setup in every slice at -3132 to -3188 ps, each at ``dmd_valid_q[0]``, in 592 s.
+
+A net that crosses a slice's boundary is driven from one level and annotated by that level's SPEF.
+In the development run, a slice's side of a net driven by the top was not used: scaling the
+slice's ``dmd_valid[0]`` port wire by 2000 left every slack unchanged. Whether the top's SPEF and the
+slice's are joined at the slice pins is still to be seen on the routed top.
+
+Scan
+====
+
+Every chain is flushed in shift mode on the laid-out netlist. ``scan_en`` is held at 1, both clocks
+run at 10 ns, and a pseudo-random pattern is shifted through each chain from an unknown start state.
+The simulator runs the kit's cell models without delays. At least 256 bits are compared at each scan
+output, and any miss fails the run. The chain lengths are taken from the stitching reports, never from
+the netlist under test.
+
+At the top, the top's netlist runs with the slice's netlist under all eight instances. Chains 3i to
+3i+2 are then the slice's chains 0 to 2 seen through the top's scan pins, with the lengths of the
+slice's report, and chains 24 to 26 take theirs from the top's report. All 27 lengths must be found.
+The lengths below are those of the routed slice and of the top's placement run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - clock
+     - flops
+   * - 3i
+     - ``core_clk``
+     - 1883
+   * - 3i+1
+     - ``core_clk``
+     - 1882
+   * - 3i+2
+     - ``ring_clk``
+     - 181
+   * - 24 and 25
+     - ``core_clk``
+     - 3563 each
+   * - 26
+     - ``ring_clk``
+     - 189
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - run
+   * - ``make scan-sim-slice``
+     - the routed slice alone
+   * - ``make scan-sim-slice-bad``
+     - a copy of the slice's netlist with one chain link cut, which must fail
+   * - ``make scan-sim-top``
+     - the top with its eight slices
+   * - ``make scan-sim-top-bad``
+     - a copy of the top's netlist in which one scan flop (the 1000th in file order, on chain 24 in
+       the placed top) takes its scan input from its own output. That cuts its chain, so it must fail
+
+On the placed top, and again on the top after global routing, all 27 chains passed with no miss. The
+copy with the cut link failed chain 24 with 257 misses in 257 bits and passed the other 26 chains.
+Each run took about 7 s on three threads.
