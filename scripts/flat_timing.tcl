@@ -203,6 +203,7 @@ if { [catch {
     if { [regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> unconstrained] } {
     } elseif { [regexp {^  (\S+)$} $line -> pin] } {
       lappend listed $pin
+    } elseif { [regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$} $line] } {
     } elseif { [string trim $line] ne "" } {
       lappend unread $line
     }
