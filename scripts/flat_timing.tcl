@@ -191,6 +191,13 @@ if { [catch {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
   puts "NOTE clock gates             SE held at 0 on [llength $gates] ICG cells"
 
+  # RESET PINS
+  # The SDC bounds the reset pins' paths into their synchronizers with a set_max_delay from the pins, which
+  # OpenSTA times only from a clocked start. Each pin is launched here at zero delay on the clock of the
+  # domain that it resets, so that the same bound is checked and the first stages count as constrained.
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
   # UNCONSTRAINED ENDPOINTS
   check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
   set file [open $out/unconstrained.rpt]
