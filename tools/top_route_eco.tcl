@@ -98,7 +98,7 @@ eco_figures "after the clock tree"
 # SETUP AND HOLD
 # The sign-off's timing read the first ECO's result 8.6 ps worse than this extraction did (+1.0 against
 # -8.6 ps at the slow corner), so setup is repaired with 20 ps in hand.
-repair_routed_timing -rounds 4 -setup_margin 20 -hold_margin 5 -route_args $route_args -extract_args $extract_args
+repair_routed_timing -rounds 6 -setup_margin 20 -hold_margin 5 -route_args $route_args -extract_args $extract_args
 eco_figures "after the timing repair"
 
 # FILL AND SUPPLY
