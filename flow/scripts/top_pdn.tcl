@@ -13,10 +13,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-# M8 and M9 are 3.2 um wide: at 1.6 um the drop from the bumps to the slices was 2.4% against the top's 2%,
-# most of it in M8 and M9 beside the slices.
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 3.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 3.2 -pitch 21.6 -offset 4.0
+# M8 and M9 straps are 2.0 um wide, the layers' widest, and a pair stands every 10.8 um: with 1.6 um straps
+# every 21.6 um the drop from the bumps to the slices was 2.4% against the top's 2%, most of it in M8 and M9
+# beside the slices.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
 add_pdn_connect -grid core -layers { M5 M6 }

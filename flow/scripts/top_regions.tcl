@@ -47,13 +47,15 @@ set strip_south [$core yMin]
 # Ingress and candidate steering share the middle of the strip, over the demand pins and the core clock, and
 # take the inner halves of the spans of channel ports 3 and 4 as well. Over the demand pins alone they filled
 # their region to the placement density, and global routing overflowed there. The demand launch copy of
-# slice column 2 joins them, since the middle reaches under that column's demand pins.
+# slice column 2 joins them, since the middle reaches under that column's demand pins. So do the relay
+# registers between the ring head and the channel ports: left free, they stood in the row channel, and their
+# clock came 172 ps later at global route than at the tree.
 lassign [pin_span $block {pf_valid[3]} {pf_occ[12]}] port3_west port3_east
 lassign [pin_span $block {pf_valid[4]} {pf_occ[16]}] port4_west port4_east
 set middle_west [expr { ($port3_west + $port3_east) / 2 }]
 set middle_east [expr { ($port4_west + $port4_east) / 2 }]
 fence $block strip_middle [list [list $middle_west $strip_south $middle_east $strip_north]] \
-  { u_dmd_ingress.* u_cand_steer.* {g_dmd_launch\\\[2\\\].*} }
+  { u_dmd_ingress.* u_cand_steer.* {g_dmd_launch\\\[2\\\].*} relay_* }
 
 # CHANNEL PORTS
 # Each port stands over its own pins. The demand launch copies of slice columns 0, 1 and 3 share the region
