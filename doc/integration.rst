@@ -93,14 +93,20 @@ and scan are on the west edge. The pin-by-pin order is in the interface specific
 Power
 =====
 
-The top's supply pins are its M9 straps. The chip must connect every M9 strap of ``VDD`` and ``VSS``
-along its length, by bumps or a grid above the block. The top's IR check feeds the straps there and
-holds the drop inside the block to 2% of the supply, with each slice counted as a load of its own
-total power. The slices are fed by the top's grid and hold their own drop to 1%. Each slice draws
-22.9 mW at TT on the workload, an estimate from its sign-off run that rests on the typical-only
-SRAM views, so the eight draw about 183 mW. The slice's own drop is 0.31% in that run. A chip that feeds
-the straps only at the block's edges must run the top's IR check again with its own feed points.
-Signals use M1 to M7, and M8 and M9 carry only power.
+The top's supply pins are its M9 straps, 2.0 um wide, a ``VDD`` and a ``VSS`` strap every 10.8 um. The
+chip feeds them by bumps in rows 43.2 um apart, the first 21.6 um above the south edge. Along a row a
+16 um pad stands over every other strap pair, 21.6 um apart, on the ``VDD`` and the ``VSS`` strap in turn,
+and the next row starts with the other net, so each net has 81 pads in a checkerboard.
+``signoff/oxlip_pf.bumps.toml`` lists the points at which each pad feeds its strap, every 2 um along its
+width. ``scripts/bump_sources.py`` writes that file from the routed top's straps, and ``make signoff``
+fails when the committed file no longer matches them.
+
+The top's IR check feeds the straps at those points and holds the drop inside the block to 2% of the
+supply, with each slice counted as a load of its own total power. The slices are fed by the top's grid and
+hold their own drop to 1%. Each slice draws 22.9 mW at TT on the workload, an estimate from its sign-off
+run that rests on the typical-only SRAM views, so the eight draw about 183 mW. The slice's own drop is
+0.31% in that run. A chip with another bump plan must run the top's IR check again with its own feed
+points. Signals use M1 to M7, and M8 and M9 carry only power.
 
 Flat timing
 ===========

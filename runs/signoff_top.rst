@@ -1,0 +1,72 @@
+Top sign-off
+============
+
+The routed top was judged whole by the sign-off command, reading the eight slices through the signed-off
+slice's hand-off views (abstract, GDS, Liberty at the slow, typical and fast corners) and the slice's own
+whole run for their power and for the levels check.
+
+.. code-block:: sh
+
+   signoff run signoff/oxlip_pf.toml -j 6 --record --out build/signoff/oxlip_pf
+
+First whole run
+---------------
+
+The layout is run 9 of ``runs/route_top.rst`` (``171007f``, second timing ECO), the configuration that of
+``e30d774`` with a bump plan of one feed point a pad (``f12fa58``). The run took 8,309 s on six jobs, most of
+it in DRC (354 windows beside the other runs of the machine).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1301 s
+   PASS  clocks       16 of 16 items passed, 3893 s
+   FAIL  electrical   12 of 13 items passed, 1296 s
+           fail port_buffers: 34 ports meet logic with no buffer or pad between: dmd_addr[27], dmd_addr[86], ...
+   FAIL  ir           0 of 2 items passed, 2620 s
+           fail drop/VDD: 3.7997 % (at most 2), 26.6 mV at u_slice5 (214.461, 233.637)
+           fail drop/VSS: 3.1857 % (at most 2), 22.3 mV at u_slice5 (214.461, 233.253)
+   PASS  lvs          7 of 7 items passed, 1271 s
+   PASS  drc          3 of 3 items passed, 8309 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL oxlip_pf (not signed off): 27 passed; failed: ir, electrical
+
+The other passing checks were lock, design, size, structure, equiv, placement, crossings, coverage,
+parasitics, corners, grid, power, rtl, bench, macros, routing, gatesim, exceptions, constrained, sdc,
+mutants and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, functional / shift
+     - +12.2 ps / +170.7 ps
+   * - hold slack, fast corner
+     - +7.9 ps
+   * - clock latency, skew, port-register spread (the top's own registers)
+     - 687 ps, 42.8 ps, 19.8 ps
+   * - cells: synthesized, placed, all levels
+     - 30,862, 70,609, 147,201
+   * - power, of it the slices (their own runs)
+     - 200.2 mW, 183.6 mW
+   * - static IR drop
+     - 3.80% VDD, 3.19% VSS (limit 2%)
+   * - DRC, router violations
+     - 0, 0 (228,870 markers in the rules that stock blocks break too)
+   * - lines, branches covered; mutants caught, all / control
+     - 99.8%, 99.5%; 100% / 100%
+
+Causes and fixes
+----------------
+
+- **electrical, port_buffers.** Synthesis hashes the demand addresses straight from their pins, and
+  placement put a buffer on only some ports, so 34 address pins met logic directly. The ECO now gives each
+  port that meets anything but a buffer or a register a buffer at its pin, routes it and keeps it
+  (``8a2a62c``). On the next build it buffered 28 ports.
+- **ir.** The feed points were one a bump. M9 is thin, and the largest currents (7.7 mA) ran along M9 in the
+  first microns from each point. With each 16 um pad feeding its strap along its width, the same grid read
+  2.41% on ``VDD`` (``--only ir``), with the top's own cells at most 1.06% and the slices' load points at 2.0
+  to 2.4%. The bump plan also put a ``VDD`` and a ``VSS`` pad 3.2 um apart, which no bump array can. The
+  grid then got M8 and M9 straps of 2.0 um, the layers' widest, in pairs every 10.8 um instead of 1.6 um
+  every 21.6 um, and pads alternate the nets along each row (``862e274``).
