@@ -134,8 +134,10 @@ the same review.
      - medium
      - Each slice counts as one load of its own run's total power (SRAMs at the specified figures,
        logic at the workload's activity), and the top grid is sized for eight such loads.
-     - The top's sign-off IR check: not run yet. The slice's sign-off run gives 22.9 mW per slice,
-       an estimate, so eight slices draw about 183 mW.
+     - The top's sign-off IR check, fed at the bumps of ``signoff/oxlip_pf.bumps.toml`` with each
+       slice at its own run's 22.9 mW (an estimate): 3.80% with one feed point a bump and 1.6 um M8
+       and M9 straps, 0.51% with each pad feeding its strap along its width and 2.0 um straps in
+       pairs every 10.8 um (``runs/signoff_top.rst``).
 
 The reviews also worked through the following and found no fault: the s+1 and s+3 slot rule against
 single-port SRAMs, the one-lookup merge window, the later random victim against the merge, the count

@@ -879,16 +879,18 @@ an estimate. The four SRAMs take 20.3 mW of it, which the sign-off forms from th
 the 11.3 mW that the kit's typical SRAM views give, and the logic and clock take 2.5 mW (10 mW was
 planned). The eight slices draw about 183 mW. With the top's own logic still planned at 8 mW, the
 top grid carries about 191 mW, or 273 mA at 0.70 V, and each slice grid about 33 mA. The same run
-gives a static drop of 0.31% (2.15 mV) on VDD in the slice against its 1% share. The top's IR check
-has not been run.
+gives a static drop of 0.31% (2.15 mV) on VDD in the slice against its 1% share. The top's IR check,
+fed at the bump plan of the integration notes, gives 0.51% on VDD and 0.38% on VSS against its 2% share
+(``runs/signoff_top.rst``).
 
 Threshold voltages
 ------------------
 
 At most 35% of the cells of each level may be SLVT. Flops and clock buffers are RVT. SLVT is meant
 for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SLVT in the slice and
-11.3% in the top, and the placed top after the RTL changes holds 7.1%. The share after routing has
-not been reported.
+11.3% in the top, and the placed top after the RTL changes holds 7.1%. After routing, the slice holds
+1.0% and the top 20.0%, since the top's timing repairs and ECO chose SLVT on the strip's long paths
+(``make check-slvt``).
 
 Own checks
 ==========

@@ -47,6 +47,20 @@ hand-off views of the signed-off slice, with the slow and fast corners repaired 
      - +9.2
      -
 
+   * - 10 (``e155685``, clean build)
+     - the committed flow from synthesis at its pinned eight threads, ECO port buffers
+     - GDS
+     - -189.6 at global route, -2.3 (ECO)
+     - +9.0
+     - 4 / 0 / 1,769
+   * - 11 (``862e274``, clean build)
+     - relay registers in the middle of the strip, M8 and M9 grid of 2.0 um straps every 10.8 um, six ECO
+       rounds
+     - GDS
+     - +9.5 at global route, +34.6 (ECO), +6.6 (finish), +32.1 (sign-off)
+     - +8.8 (finish), +8.6 (sign-off)
+     -
+
 Overflow is the router's maximum horizontal and vertical overflow and its total. Setup is the worst slack
 of ``core_clk`` at the slow corner, hold at the fast corner, from the flow's own reports
 (``5_1_grt_clocks.rpt``, ``6_final_clocks.rpt``) and the ECO's log (``5_4_eco.log``).
@@ -131,9 +145,28 @@ Other figures of run 9
 - Picture: ``runs/oxlip_pf_routed.png``, from ``flow/scripts/top_picture.tcl`` at 0.4 um a pixel. The red
   east and west columns are fill.
 
+Clean builds
+------------
+
+Runs 5 to 9 mixed six threads (placement to global route) and eight (routing and ECO), so the committed flow,
+which pins the top at eight, can't repeat them. Run 10 rebuilt both levels from synthesis in an empty build
+folder (``make gds-top views-slice``). The slice came out identical to the signed-off one, component for
+component and wire for wire. The top did not: its relay registers, which no unit region held, stood in the
+row channel, and their clock came 172 ps later at global route than at the tree, against a mean shift of
+65 ps:
+
+.. code-block:: text
+
+   core_clk slow  registers  7128 latency min  658.0 mean  727.4 max  838.6 skew 180.6
+   farthest relay_outstanding[13]$_DFF_P_/CLK
+   Startpoint: u_cand_steer.g_stage[0].read_q[0]$_DFFE_PP_   -189.6   slack (VIOLATED)
+
+Run 11 puts the relay registers in the middle of the strip, between the ring head and the east channel
+ports that they serve. Global route then had +9.5 ps of setup and 117 ps of skew, and the ECO ended at
++34.6 ps by its own extraction and +6.6 ps in the finish's report; the sign-off's timing read +32.1 ps and
++8.6 ps of hold. This is the layout that the committed flow builds and that the sign-off records judge.
+
 Not checked here
 ----------------
 
-- The numbers above come from runs whose place, tree and global route used six threads and whose route used
-  eight. The committed flow pins the top at eight threads, so a clean build will not repeat them exactly.
 - The top's whole sign-off, flat timing and scan flush are recorded apart.

@@ -19,3 +19,5 @@ top routing run 6 (launch copies in port regions),2026-12-20,oxlip_pf,global rou
 top routing run 7 (inverters join their unit),2026-12-20,oxlip_pf,detailed route,-0.0587,-9.529,0.0059,2766,0,,65abe62
 top routing run 8 (timing ECO),2026-12-20,oxlip_pf,GDS,-0.0023,-0.0023,0.0089,,0,,141e2ac
 top routing run 9 (ECO with 20 ps in hand),2026-12-20,oxlip_pf,GDS,0.0149,0,0.0092,,0,9166,171007f
+top routing run 10 (clean build; runs/route_top.rst),2026-12-21,oxlip_pf,GDS,-0.0023,-0.0023,0.0090,1769,0,,e155685
+top routing run 11 (relay registers in the strip),2026-12-21,oxlip_pf,GDS,0.0066,0,0.0088,,0,,862e274
