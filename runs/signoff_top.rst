@@ -70,3 +70,94 @@ Causes and fixes
   to 2.4%. The bump plan also put a ``VDD`` and a ``VSS`` pad 3.2 um apart, which no bump array can. The
   grid then got M8 and M9 straps of 2.0 um, the layers' widest, in pairs every 10.8 um instead of 1.6 um
   every 21.6 um, and pads alternate the nets along each row (``862e274``).
+
+Final layout
+------------
+
+The layout that the committed flow builds (run 11 of ``runs/route_top.rst``, ``862e274``, clean build
+folder) was judged in parts, since a whole run takes over two hours here, most of it in DRC:
+
+.. code-block:: sh
+
+   signoff run signoff/oxlip_pf.toml --only design,size,structure,equiv,rtl,crossings,placement,macros,\
+     grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels \
+     -j 6 --out build/signoff/top-final
+   signoff run signoff/oxlip_pf.toml --only drc,lvs,gatesim -j 10 --out build/signoff/top-final-layout
+
+The bench, coverage and mutant checks read only the RTL and the bench, and passed in CI on ``ed92f47``
+(``test-top``, ``coverage``, ``mutants``: 15 of 15 CI steps).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 931 s
+   PASS  electrical   13 of 13 items passed, 1481 s
+   PASS  slack        36 of 36 items passed, 1486 s
+   PASS  power        4 of 4 items passed, 1622 s
+   PASS  routing      6 of 6 items passed, 1889 s
+   PASS  ir           2 of 2 items passed, 2246 s
+   PASS  gatesim      24 of 24 items passed, 520 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first whole run
+     - final layout
+   * - setup slack, slow corner, functional
+     - +12.2 ps
+     - +32.1 ps
+   * - hold slack, fast corner
+     - +7.9 ps
+     - +8.6 ps
+   * - static IR drop, VDD / VSS
+     - 3.80% / 3.19%
+     - 0.51% / 0.38%
+   * - ports meeting logic without a buffer
+     - 34
+     - 0
+   * - SLVT share of the top's cells (``make check-slvt-top``)
+     - 20.6%
+     - 20.0%
+
+Own checks on the final layout
+------------------------------
+
+- Flat timing (``make flat-timing``), the top's netlist and SPEF with the slice's netlist and SPEF under each
+  of the eight slices, one OpenSTA session per mode and corner: every run passed, 0 failing endpoints.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - setup, top / slices
+       - hold, top / slices
+     * - functional, slow
+       - +24.0 / +47.9 ps
+       - +20.5 / +36.2 ps
+     * - functional, fast
+       - +232.8 / +411.9 ps
+       - +8.7 / +11.1 ps
+     * - shift, slow
+       - +161.8 / +294.8 ps
+       - +20.5 / +36.2 ps
+     * - shift, fast
+       - passed
+       - +8.7 / +11.1 ps
+
+  Each session took 9 to 18 minutes and up to 5.3 GB beside other runs. The slices' figures are the worst of
+  the eight, which agree to the tenth of a picosecond except functional setup at the fast corner (411.9 to
+  422.9 ps).
+- Scan flush of the routed top (``make scan-sim-top``): all 27 chains, 0 misses; with one link of chain 24
+  cut (``make scan-sim-top-bad``), chain 24 showed 257 misses in 257 bits and the run failed.
+- Floorplan check of the routed top (``make check-routed-top``): pins in the interface specification's
+  order on both edges, channels of 11.88 um, 27 chains from the scan pins.
+
+Not checked
+-----------
+
+- The top's port-register spread across both levels. The sign-off's clocks check holds the top's own port
+  registers, and the slice's run its own, each to 5% of the period; no check yet compares a slice's port
+  registers with the top's.
+- The timing repairs turned some of the top's flops into SLVT cells (for example
+  ``u_cand_steer.g_stage[15].g_entry[2].entry_q[42]``, ``SDFHx4_ASAP7_75t_SL``), where the plan gives RVT
+  flops. The share stays under 35%.
