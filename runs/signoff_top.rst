@@ -141,7 +141,7 @@ Own checks on the final layout
        - +161.8 / +294.8 ps
        - +20.5 / +36.2 ps
      * - shift, fast
-       - passed
+       - +571.0 / +666.2 ps
        - +8.7 / +11.1 ps
 
   Each session took 9 to 18 minutes and up to 5.3 GB beside other runs. The slices' figures are the worst of
