@@ -95,7 +95,22 @@ The bench, coverage and mutant checks read only the RTL and the bench, and passe
    PASS  power        4 of 4 items passed, 1622 s
    PASS  routing      6 of 6 items passed, 1889 s
    PASS  ir           2 of 2 items passed, 2246 s
+   PASS  clocks       16 of 16 items passed, 5331 s
+   PASS  sdc          23 of 23 items passed, 5332 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pf_slice: no run of its own has judged this GDS; see 'signoff help levels'
    PASS  gatesim      24 of 24 items passed, 520 s
+   PASS  lvs          7 of 7 items passed, 1177 s
+
+Every other check of the first command passed too: design, size, structure, equiv, rtl, crossings,
+placement, grid, macros, parasitics, corners, constrained and exceptions. The levels check failed because
+the clean build had written the slice's GDS again: its shapes are those of the judged slice (the DEF is the
+same, component for component and wire for wire), but the file carries its write date, so its checksum
+differs from the one that the slice's run judged. With the judged file back in the build folder, ``--only
+levels`` passed (1 of 1). A ``make signoff`` judges both levels on the GDS of one build and does not meet
+this. DRC of the final layout had not finished when this record was written (the check had cut the die into
+354 windows and worked through about a sixth of them in 45 minutes), so the final layout has no DRC result;
+the first whole run's layout passed DRC.
 
 .. list-table::
    :header-rows: 1
