@@ -89,11 +89,13 @@ check-routed-top: $(TOP_RESULTS)/6_final.def
 # run needs the slice's. The project's own checks cover what the command does not measure. The top's feed
 # points must match the routed top's M9 straps.
 .PHONY: signoff signoff-slice signoff-top own-checks bump-sources-check
+# Whole runs record their figures in runs/signoff.csv (SIGNOFF_RECORD= leaves it alone).
+SIGNOFF_RECORD ?= --record
 signoff: signoff-slice signoff-top own-checks
 signoff-slice: views-slice
-	signoff run signoff/pf_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pf_slice
+	signoff run signoff/pf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pf_slice
 signoff-top: gds-top views-slice bump-sources-check | signoff-slice
-	signoff run signoff/oxlip_pf.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/oxlip_pf
+	signoff run signoff/oxlip_pf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf
 bump-sources-check: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(BUILD)/bumps
 	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/bumps/oxlip_pf.bumps.toml

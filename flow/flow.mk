@@ -92,8 +92,10 @@ STAMP_FILES_slice-final = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/fina
 $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(call content_stamp,slice-final)
 	$(SLICE_FLOW) do-finish
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+# The GDS carries a fixed write date, so that a rebuild of the same layout gives the same file.
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_fixed_date.py
 	$(SLICE_FLOW) do-gds
+	$(PYTHON) scripts/gds_fixed_date.py $@
 
 # SLICE HAND-OFF VIEWS
 # Each Liberty view and its SPEF come from a session of their own with only that corner loaded, since with
@@ -192,9 +194,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp
 # takes. Its log is 5_4_eco.log.
 .PHONY: eco-top
 eco-top: $(TOP_RESULTS)/5_route.odb
-STAMP_FILES_top-eco = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) tools/top_route_eco.tcl
+STAMP_FILES_top-eco = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) flow/scripts/top_route_eco.tcl \
+  tools/top_timing_eco.tcl
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content_stamp,top-eco)
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  TIMING_ECO_TCL=$(CURDIR)/tools/top_timing_eco.tcl
 	test $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) do-5_route.sdc
 
@@ -203,8 +207,9 @@ STAMP_FILES_top-final = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_fi
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top-final)
 	$(TOP_FLOW) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def scripts/gds_fixed_date.py
 	$(TOP_FLOW) do-gds
+	$(PYTHON) scripts/gds_fixed_date.py $@
 
 # PICTURES
 # The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database. The slice

@@ -79,3 +79,7 @@ max = 14
 [[goal]]
 figure = "prefetch_rate_per_kcycle"
 value = "bench_prefetches_per_kcycle"
+
+[[goal]]
+figure = "die_area_um2"
+max = 170500
