@@ -496,8 +496,9 @@ Slice registers (node = ``slice_id``)
      - rw
      - 0x0000_0001
      - [0] ``cand_en``: 1 generates candidates, 0 makes every lookup only mark its demand line
-       accessed (no stride qualifies). [7] ``spare``: read and write, no function. It is stored and
-       read back so that it stays in the netlist for a later change.
+       accessed (no stride qualifies). [7] ``spare`` in the frozen design: read and write, no function.
+       It is stored and read back so that it stays in the netlist for a later change. In the ECO
+       design the same bit is ``refresh_en`` (see "Stale-map refresh").
    * - 1
      - ``STATUS``
      - ro
@@ -539,6 +540,56 @@ Slice registers (node = ``slice_id``)
 ``STATUS`` counts only entries written into a bank queue and not yet started. A demand in the port
 register or on the bypass is not counted. ``STATUS[0]`` becomes 1 at the edge that writes the last
 tag row.
+
+Stale-map refresh
+-----------------
+
+The ECO design adds stale-map refresh to the slice. Everything in this section is absent from the
+frozen design. With ``CTRL.refresh_en = 0`` the ECO slice behaves exactly as the frozen slice at
+every port and register.
+
+A tag miss is a lookup whose L1 compare finds its tag in neither way of its set. The lookup then
+takes the victim way and writes a fresh map row. Each bank keeps its own miss count and its own
+pseudo-random source, next to its tag SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - rule
+   * - miss count
+     - 7 bits per bank. It counts every tag miss of its bank, whatever ``refresh_en`` holds, and
+       wraps from 127 to 0.
+   * - refresh miss
+     - A miss that finds the miss count at 127 while ``refresh_en = 1``. That is the 128th, 256th
+       and so on miss of the bank since the last core reset. A hit never counts.
+   * - victim of a refresh miss
+     - Way 0 if invalid, else way 1 if invalid, else way ``r``. The age order decides every other
+       miss, as in the frozen design.
+   * - pseudo-random bit ``r``
+     - Bit 0 of an 8-bit linear feedback shift register per bank, polynomial
+       x^8 + x^6 + x^5 + x^4 + 1, Fibonacci form: ``lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^
+       lfsr[4] ^ lfsr[3]}``. It holds 0x01 after a core reset and advances once on every refresh
+       miss, after that miss has used it, whichever way the miss took. Its period is 255 refresh
+       misses, and its first bits are 1, 0, 0, 0, 1, 1, 1, 0.
+   * - ages on a refresh miss
+     - As on any miss: the victim way gets age 0, valid and the new tag, the other way ages by one.
+   * - core reset
+     - ``refresh_en``, both miss counts and both shift registers take their reset values (0, 0,
+       0x01) at the same edge that starts the tag clear.
+   * - ring reset
+     - No effect on ``refresh_en``, the counts or the shift registers, which live in the core
+       domain.
+
+The miss count and the shift registers are not readable over the ring. Their state follows from
+the sequence of lookups to each bank since the last core reset, so the reference model predicts
+every victim.
+
+The refresh decision is taken ahead of the tag compare. Whether the next miss of a bank is a
+refresh miss depends only on registers (the count, ``refresh_en``), so the victim choice gains at
+most one gate, a select between the age order and ``r``, which sits beside the 26-bit tag compare
+and not behind it.
 
 Top registers (node 8)
 ----------------------
@@ -651,6 +702,18 @@ order is free. "Free" means that the bench must accept every order.
    * - ``CTRL.cand_en`` written while lookups run
      - Lookups that start after the write's core edge use the new value. The up to five lookups
        then in L0 to L4 may use either.
+   * - ``CTRL.refresh_en`` written while lookups run (ECO design)
+     - Misses whose L1 cycle begins three or more core cycles after the write's core edge use the
+       new value. The misses of the lookups then in L0 to L4 may use either. The miss count runs on
+       either way.
+   * - a refresh miss on a set with an invalid way (ECO design)
+     - The invalid way is taken, the refresh is spent and the shift register advances, as for any
+       refresh miss.
+   * - the 128th miss of a bank, and the miss count at its wrap (ECO design)
+     - The miss that finds the count at 127 is the refresh miss, and the count becomes 0 at its
+       edge. The next refresh miss is the 128th miss after it.
+   * - both banks miss in consecutive cycles (ECO design)
+     - Each bank counts and draws only its own misses, so the order between banks is irrelevant.
    * - a ring access during traffic
      - A slice register write takes effect at its core edge, and a slice register read returns the
        value at that edge, a snapshot of counters and ``STATUS`` that keep running. Top registers

@@ -892,6 +892,62 @@ for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SL
 1.0% and the top 20.0%, since the top's timing repairs and ECO chose SLVT on the strip's long paths
 (``make check-slvt``).
 
+Stale-map refresh ECO
+=====================
+
+After RTL freeze the slice gains stale-map refresh: on one tag miss in 128, with ``CTRL[7]`` set,
+the victim becomes pseudo-random instead of the older way. A zone whose tag keeps winning the age
+order no longer holds its set for good, so a stale map gets replaced. The interface specification
+("Stale-map refresh") gives every rule the bench checks. This section covers how the change is
+built into the frozen slice.
+
+Logic
+-----
+
+Each ``pf_lookup_tag`` gains a 7-bit miss count, an 8-bit shift register and one register that
+says the bank's next miss is a refresh miss. The count and the arm register load only on a miss,
+which L1 knows after the compare, and they decide the victim of the bank's next miss, so the
+compare's result never feeds the victim choice of its own lookup through new logic. In the victim
+rule only the age term changes: ``age1 > age0`` becomes ``refresh ? r : age1 > age0``, with
+``refresh`` and ``r`` straight from registers. That is one 2:1 select on the age side of the way
+choice, which settles well before the 26-bit tag compare (5-bit compare against 26-bit compare and
+the hit OR). ``CTRL[7]`` already exists as ``spare_q`` in ``pf_slice_regs``, and the ECO wires it
+to both banks as ``refresh_en``.
+
+By count, each bank adds 16 flops, an incrementer, an all-ones detect, the feedback XOR and the
+select, about 45 cells, so about 90 cells for the slice before the cones they feed are counted.
+
+The frozen RTL, bench and model stay as they are. The change is a set of patches in ``eco/``,
+which ``make`` applies to a copy of the tree under ``build/eco/``.
+
+Layout
+------
+
+The ECO starts from the frozen slice's routed database. The patched RTL is synthesized with the
+frozen slice's script, and the ECO copies into the database the fan-in cones of the registers and
+SRAM pins whose function changed. Where a net of the new cone has an equivalent net in the frozen
+database (same function of the same registers, SRAM outputs and ports), the frozen net is reused,
+so only logic that computes something new is added. Gates of the frozen database that lose every
+load are removed. The new cells go into ``eco_keepout_0`` (bank 0) and ``eco_keepout_1`` (bank 1)
+beside the tag SRAMs, after the fillers there are removed, and only the touched nets are routed
+again. Outline, pins, pin order and every cell outside the change stay in place, and the top is not
+edited.
+
+The specification allows the change to touch under 2% of the slice's instances. The routed slice
+holds 20,365 logic cells and SRAMs and 28,218 taps, fillers and decaps (frozen layout). We count
+added, removed, resized and moved instances from the sign-off command's frozen figures, and state
+the share against the logic instances, which is the stricter base, so the change may touch at
+most 407.
+
+Sign-off
+--------
+
+The ECO slice and the top that holds it have their own sign-off configurations with the same
+locked limits: ``signoff/pf_slice_eco.toml`` and ``signoff/oxlip_pf_eco.toml``. Each has a frozen
+table with the frozen routed database as its start. The slice keeps pins, pin order and outline,
+and placement with the ECO's cells excepted by name. The top keeps its netlist, placement, pins
+and outline. The equivalence checks compare the ECO slice with the patched RTL.
+
 Own checks
 ==========
 
