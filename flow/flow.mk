@@ -9,9 +9,10 @@ OPENROAD ?= openroad
 PNR_TECH_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 # The platform sets its list of barred cells over the design's, so this one goes on the command line. It
-# frees the scan flops for sizing and bars DFFHQx4, which has no scan twin.
+# frees the scan flops for sizing and bars DFFHQx4, which has no scan twin. The flow's stage targets named
+# together on one command line run one after the other (-j1), also under a parallel make.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PNR_FLOW_VARS) \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(PNR_FLOW_VARS) \
   'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
 # OpenSTA's warnings for an SDC object that matches nothing
