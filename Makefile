@@ -110,11 +110,12 @@ own-checks: gds-top
 check-slvt-placed: $(SLICE_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory check-slvt-slice check-slvt-bad CHECK_SLICE_DEF=$<
 
-CI_STEPS ?= model four-state test-top test-slice mutants coverage synth-slice eqcheck-slice place-slice check-floorplan-slice \
-  check-floorplan-bad check-slvt-placed synth-top early-slice early-top
+# Groups separated by | run side by side; the steps of a group run in order.
+CI_STEPS ?= mutants | coverage | test-top | test-slice | model four-state synth-slice eqcheck-slice place-slice \
+  check-floorplan-slice check-floorplan-bad check-slvt-placed early-slice | synth-top early-top
 .PHONY: ci
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	scripts/ci_steps.sh $(subst |,'|',$(CI_STEPS))
 
 .PHONY: help
 help:
