@@ -143,3 +143,94 @@ The reviews also worked through the following and found no fault: the s+1 and s+
 single-port SRAMs, the one-lookup merge window, the later random victim against the merge, the count
 of 12 latency cycles (13 once the launch copies were added), the L1 path at about 0.69 ns, a ring reset during a handshake, and the pin
 counts against the edge lengths.
+
+Stale-map refresh ECO
+---------------------
+
+The ECO's plan (the specification's stale-map refresh rules and the plan's ECO section) was reviewed
+in the same way by one reviewer who had no part in it and had only the requirements and the plan.
+Cases were worked by hand, and the shift register's period was computed. The specification was fixed
+as each row gives. The runs that cover them are those of the ECO's bench and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by, and result
+   * - E1
+     - The first plan latched ``refresh_en`` into an arm register at the previous miss. A bank at
+       count 127 with the bit set, then the bit cleared and 10,000 cycles of hits, would still take
+       a random victim at its next miss, and a slice with the bit clear would not act as the frozen
+       one.
+     - high
+     - The arm state is the count's all-ones detect alone, and ``refresh_en`` is read in the miss's
+       own L1 cycle.
+     - ECO bench run that clears and sets the bit at count 127, both ways round.
+   * - E2
+     - A refresh miss can take the way that the bank's previous lookup used, which is in flight to
+       the map SRAM. The frozen age order never does that, so the merge's "hit only" qualifier was
+       never exercised, and a miss that merged the in-flight row would inherit another zone's map.
+     - high
+     - The frozen L3 already merges only on a hit. The case stands as a row of "Where requests
+       meet" in the interface specification.
+     - ECO bench run with a hit and a refresh miss to one set two cycles apart; mutants on the
+       qualifier.
+   * - E3
+     - A copy of the changed cones would take every gate behind the way select (64 tag write-back
+       bits and the map read address per bank), about 280 touched cells and 150 new, over the 407
+       allowed, and would put the L1 path's last gates into the keep-outs.
+     - medium
+     - The ECO reconnects at the frozen net of the age order or the way choice and keeps what lies
+       behind it.
+     - The ECO's frozen figures and its timing (runs/eco_slice.rst).
+   * - E4
+     - The slice's instance count was given three ways (19,252, 20,372, 20,365), and the plan did not
+       say whether fillers count, which the ECO moves by the thousand.
+     - medium
+     - One base, the 20,365 netlist instances of the frozen layout. Fillers and decaps are counted
+       apart, outside the share and its base.
+     - The ECO's frozen figures (runs/eco_slice.rst).
+   * - E5
+     - The new flops were not planned into the scan chains or the clock tree, and longer chains
+       change ``scan_out`` in shift mode, against "exactly as the frozen slice".
+     - medium
+     - The new flops are scan flops in the core chain that passes their keep-out, clocked from the
+       nearest leaf. "Exactly as frozen" is stated for functional mode.
+     - Scan shift simulation of the ECO slice through every chain.
+   * - E6
+     - The first window for a write of the bit left the lookup whose L1 falls two cycles after the
+       write unspecified, and an undecided refresh would fork the shift register for every later
+       draw.
+     - medium
+     - A miss reads the bit in its own L1 cycle. Only a miss at count 127 can show the bit, so the
+       bench writes it while the count is away from 127, or while the bank is idle.
+     - ECO bench runs with the bit written in traffic and in idle gaps.
+   * - E7
+     - The reset of the arm state was not specified. Left set by a reset at count 127, it would make
+       the first miss after the tag clear a refresh miss and shift every later draw.
+     - medium
+     - There is no separate arm register. Every new register holds its reset value while the core
+       reset is low.
+     - ECO bench run with a core reset at count 127, then 128 misses.
+   * - E8
+     - Every bank of every slice starts its shift register at 0x01, so all draws run in step.
+     - low
+     - Kept. The banks share no state, and a set's victim depends only on its own bank's draws.
+     - None needed.
+   * - E9
+     - Nothing proves that the ECO slice with ``refresh_en = 0`` equals the frozen slice. Only
+       equivalence with the patched RTL is proved.
+     - low
+     - Kept as a weakness. The frozen bench runs unchanged on the ECO design with the bit clear,
+       which is simulation, not a proof.
+     - Frozen bench on the ECO design.
+
+The reviewer also found sound: same-bank L1 cycles at least two apart, so no decision depends on a
+compare in its own cycle; no state shared between banks; the count's wrap; the polynomial's period
+of 255 with both values in every period; the all-zero state reachable only by a scan load and
+cleared by a core reset; a refresh miss on an invalid way; a ring reset alone; no change of latency,
+pins or the top.

@@ -562,8 +562,9 @@ pseudo-random source, next to its tag SRAM.
      - 7 bits per bank. It counts every tag miss of its bank, whatever ``refresh_en`` holds, and
        wraps from 127 to 0.
    * - refresh miss
-     - A miss that finds the miss count at 127 while ``refresh_en = 1``. That is the 128th, 256th
-       and so on miss of the bank since the last core reset. A hit never counts.
+     - A miss that finds the miss count at 127 while ``refresh_en = 1`` in its L1 cycle. That is the
+       128th, 256th and so on miss of the bank since the last core reset, if the bit is set then. A
+       hit never counts.
    * - victim of a refresh miss
      - Way 0 if invalid, else way 1 if invalid, else way ``r``. The age order decides every other
        miss, as in the frozen design.
@@ -576,15 +577,25 @@ pseudo-random source, next to its tag SRAM.
    * - ages on a refresh miss
      - As on any miss: the victim way gets age 0, valid and the new tag, the other way ages by one.
    * - core reset
-     - ``refresh_en``, both miss counts and both shift registers take their reset values (0, 0,
-       0x01) at the same edge that starts the tag clear.
+     - ``refresh_en``, both miss counts and both shift registers hold their reset values (0, 0,
+       0x01) while ``core_rst_n`` is low, so the first miss after the tag clear finds the count at 0.
+       The tag clear starts no lookup and counts no miss.
    * - ring reset
      - No effect on ``refresh_en``, the counts or the shift registers, which live in the core
        domain.
 
 The miss count and the shift registers are not readable over the ring. Their state follows from
 the sequence of lookups to each bank since the last core reset, so the reference model predicts
-every victim.
+every victim. Every bank and every slice starts its shift register at 0x01, so their draws run in
+step. They share no state, and a set's victim depends only on its own bank's draws.
+
+A refresh miss may take the way that the bank's previous lookup used, which is still in flight to
+the map SRAM (the frozen age order never picks it, since that way has age 0). A miss merges no
+in-flight row and starts from an untouched row, as every miss does.
+
+The new registers are scan flops in the slice's core chains, so the chains are longer by them and
+the shift mode's ``scan_out`` sequence differs from the frozen slice's. "Exactly as the frozen
+slice" holds in functional mode.
 
 The refresh decision is taken ahead of the tag compare. Whether the next miss of a bank is a
 refresh miss depends only on registers (the count, ``refresh_en``), so the victim choice gains at
@@ -703,15 +714,20 @@ order is free. "Free" means that the bench must accept every order.
      - Lookups that start after the write's core edge use the new value. The up to five lookups
        then in L0 to L4 may use either.
    * - ``CTRL.refresh_en`` written while lookups run (ECO design)
-     - Misses whose L1 cycle begins three or more core cycles after the write's core edge use the
-       new value. The misses of the lookups then in L0 to L4 may use either. The miss count runs on
-       either way.
+     - A miss uses the bit as it stands in its L1 cycle: misses whose L1 cycle begins at or after the
+       write's core edge use the new value, earlier ones the old value. The miss count runs either
+       way, and only a miss at count 127 can show the bit. The write's core edge lies behind the
+       ring node's synchronizers, so at the ring pins it is known only to within a few core cycles.
    * - a refresh miss on a set with an invalid way (ECO design)
      - The invalid way is taken, the refresh is spent and the shift register advances, as for any
        refresh miss.
    * - the 128th miss of a bank, and the miss count at its wrap (ECO design)
      - The miss that finds the count at 127 is the refresh miss, and the count becomes 0 at its
        edge. The next refresh miss is the 128th miss after it.
+   * - a refresh miss whose victim is the way that the bank's previous lookup used (ECO design)
+     - The miss takes an untouched row and merges nothing of the in-flight update, whose set and way
+       it matches. The in-flight row is still written at its own L4, and the miss's row overwrites
+       it at this lookup's L4.
    * - both banks miss in consecutive cycles (ECO design)
      - Each bank counts and draws only its own misses, so the order between banks is irrelevant.
    * - a ring access during traffic

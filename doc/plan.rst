@@ -904,18 +904,27 @@ built into the frozen slice.
 Logic
 -----
 
-Each ``pf_lookup_tag`` gains a 7-bit miss count, an 8-bit shift register and one register that
-says the bank's next miss is a refresh miss. The count and the arm register load only on a miss,
-which L1 knows after the compare, and they decide the victim of the bank's next miss, so the
-compare's result never feeds the victim choice of its own lookup through new logic. In the victim
-rule only the age term changes: ``age1 > age0`` becomes ``refresh ? r : age1 > age0``, with
-``refresh`` and ``r`` straight from registers. That is one 2:1 select on the age side of the way
-choice, which settles well before the 26-bit tag compare (5-bit compare against 26-bit compare and
-the hit OR). ``CTRL[7]`` already exists as ``spare_q`` in ``pf_slice_regs``, and the ECO wires it
-to both banks as ``refresh_en``.
+Each ``pf_lookup_tag`` gains a 7-bit miss count and an 8-bit shift register. Both load only on a
+miss, which L1 knows after the compare, and they act on the bank's next miss, at least two cycles
+later under the slot rule. The compare's result therefore never feeds the victim choice of its own
+lookup through new logic. In the victim rule only the age term changes: ``age1 > age0`` becomes
+``refresh ? r : age1 > age0``, where ``refresh`` is the AND of the count's all-ones detect and
+``refresh_en``, and ``r`` is bit 0 of the shift register, all from registers. That is one 2:1
+select on the age side of the way choice, which settles well before the 26-bit tag compare (5-bit
+compare against 26-bit compare and the hit OR). ``refresh_en`` is read in the miss's own L1 cycle,
+not latched at an earlier miss, so a write of the bit acts on the next refresh miss.
+``CTRL[7]`` already exists as ``spare_q`` in ``pf_slice_regs``, and the ECO wires it to both banks
+as ``refresh_en``.
 
-By count, each bank adds 16 flops, an incrementer, an all-ones detect, the feedback XOR and the
-select, about 45 cells, so about 90 cells for the slice before the cones they feed are counted.
+By count, each bank adds 15 flops, an incrementer, an all-ones detect, the feedback XOR and the
+select, about 45 cells, so about 90 cells for the slice before the cones they feed are counted. The
+new flops are scan flops with a synchronous reset like the rest, stitched into the slice's core
+chain that passes the keep-out of their bank, and clocked from the nearest leaf of the routed tree.
+
+The function of every gate downstream of the way select changes (64 tag write-back bits and the
+map read address per bank), so a copy of their cones would add and remove about 140 cells per
+bank. The ECO instead reconnects at the frozen net that carries the age order or the way choice and
+keeps everything downstream of it.
 
 The frozen RTL, bench and model stay as they are. The change is a set of patches in ``eco/``,
 which ``make`` applies to a copy of the tree under ``build/eco/``.
@@ -935,9 +944,10 @@ edited.
 
 The specification allows the change to touch under 2% of the slice's instances. The routed slice
 holds 20,365 logic cells and SRAMs and 28,218 taps, fillers and decaps (frozen layout). We count
-added, removed, resized and moved instances from the sign-off command's frozen figures, and state
-the share against the logic instances, which is the stricter base, so the change may touch at
-most 407.
+added, removed, resized and moved instances of the netlist (logic cells and SRAMs) from the sign-off
+command's frozen figures, against the netlist's 20,365 instances, so the change may touch at most
+407. Fillers and decaps are physical only. The ECO removes those where its cells go and fills the
+gaps again, and we count them apart, outside both the share and its base.
 
 Sign-off
 --------
