@@ -48,6 +48,7 @@ mutants:
 -include tests/verification.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include eco/eco.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps before routing: the slice on its placed DEF, the top on its synthesized netlist.
