@@ -1,0 +1,95 @@
+include = ["signoff/oxlip_pf.limits.toml", "signoff/oxlip_pf.bumps.toml"]
+design = "build/eco/designs/oxlip_pf.json"
+# The top is read flat with its eight slices, so every tool gets three times its usual time.
+patience = 3
+
+# The top keeps its frozen netlist and DEF. Its GDS is merged again with the ECO slice's.
+[vars]
+layout = "build/pnr/oxlip_pf/results/asap7/oxlip_pf/base"
+eco = "build/eco"
+
+[files]
+synth = "build/synth/oxlip_pf/oxlip_pf.v"
+def = "$layout/6_final.def"
+gds = "$eco/pnr/oxlip_pf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oxlip_pf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oxlip_pf.shift.sdc"]
+
+# Scan ports carry no traffic in the functional mode, where 100 ps outside the block keeps them timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "dmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "pf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The ECO slice's hand-off views, each timing view written with only its own corner loaded.
+[[macro]]
+name = "pf_slice"
+lef = "$eco/views/pf_slice/pf_slice.lef"
+gds = "$eco/views/pf_slice/pf_slice.gds"
+lib = { slow = "$eco/views/pf_slice/pf_slice_slow.lib", typical = "$eco/views/pf_slice/pf_slice_typical.lib", fast = "$eco/views/pf_slice/pf_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive during scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.u_node.request_q", "u_ring_head.u_node.ack_q", "u_ring_head.u_node.resetting_q"]
+reason = "ring access handshake and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.u_node.held_write_q", "u_ring_head.u_node.held_index_q", "u_ring_head.u_node.held_data_q", "u_ring_head.u_node.rdata_q", "u_ring_head.u_node.error_q"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"

@@ -1,0 +1,61 @@
+include = "signoff/pf_slice.limits.toml"
+design = "build/eco/designs/pf_slice.json"
+
+[files]
+synth = "build/eco/synth/pf_slice/pf_slice.v"
+def = "build/eco/pnr/pf_slice/6_final.def"
+gds = "build/eco/pnr/pf_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pf_slice.shift.sdc"]
+
+# The slice keeps 350 ps of every period at its ports; the top has the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.65]
+output_ns = [0.0, 9.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q", "u_ring_node.ack_q", "u_ring_node.resetting_q"]
+reason = "ring access handshake and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write_q", "u_ring_node.held_index_q", "u_ring_node.held_data_q", "u_ring_node.rdata_q", "u_ring_node.error_q"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "node number strap, tied to a constant by the top"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
