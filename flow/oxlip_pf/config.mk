@@ -80,6 +80,10 @@ export TOP_SLICE_CLOCK_AIM = 20
 # Clock nets stay on M5 to M7, as the tree was built for. On the platform's lowest clock layer, M4, the
 # congested strip pushed them onto detours, and the top's registers spread over 275 ps at global route.
 export MIN_CLK_ROUTING_LAYER = M5
+# Repair after global routing buffered every net over or into the slices against crosstalk, which no limit
+# asks for: 20,756 buffers, 18% of the cell area and 10% of the power. The hook turns that off, and the
+# slew, capacitance and timing repairs go on as before.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/top_route_parts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_done.tcl
 
