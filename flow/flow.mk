@@ -105,38 +105,44 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def scripts/gds_fixed_dat
 # its own, with the port delays referred to the routed tree's mean arrival.
 SLICE_VIEWS := $(abspath $(BUILD))/views/pf_slice
 SLICE_VIEW_RUN = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl VIEW_DIR=$(SLICE_VIEWS)
+SLICE_VIEW_FILES = $(addprefix $(1)/pf_slice,.gds .lef .v _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef \
+  .func.sdc .shift.sdc)
 .PHONY: views-slice
-views-slice: $(addprefix $(SLICE_VIEWS)/pf_slice,.gds .lef .v _slow.lib _fast.lib _typical.lib _slow.spef \
-  _fast.spef .func.sdc .shift.sdc)
+views-slice: $(call SLICE_VIEW_FILES,$(SLICE_VIEWS))
 
-$(SLICE_VIEWS)/nodrive/pf_slice.%.sdc: constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $(SLICE_SDC_PARTS) > $(@D)/pf_slice.shared.sdc
-	sed -e '/^set_driving_cell/d' -e 's|^source constraints/pf_slice.shared.sdc|source $(@D)/pf_slice.shared.sdc|' $< > $@
-	! grep -q set_driving_cell $@ $(@D)/pf_slice.shared.sdc
+# $(call slice_view_rules,VIEWS,RESULTS,RUN): the views in VIEWS of the routed slice in RESULTS, each written
+# by RUN, a run of the flow on that slice.
+define slice_view_rules
+$(1)/nodrive/pf_slice.%.sdc: constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS)
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $(SLICE_SDC_PARTS) > $$(@D)/pf_slice.shared.sdc
+	sed -e '/^set_driving_cell/d' -e 's|^source constraints/pf_slice.shared.sdc|source $$(@D)/pf_slice.shared.sdc|' $$< > $$@
+	! grep -q set_driving_cell $$@ $$(@D)/pf_slice.shared.sdc
 
 # The typical view serves the top's power figures. The platform names its libraries TC.
-$(SLICE_VIEWS)/pf_slice_%.lib: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/nodrive/pf_slice.func.sdc flow/scripts/slice_views.tcl
-	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_KIND=timing VIEW_CORNER=$* \
-	  VIEW_SDC=$(SLICE_VIEWS)/nodrive/pf_slice.func.sdc 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-$(SLICE_VIEWS)/pf_slice_%.spef: $(SLICE_VIEWS)/pf_slice_%.lib
-	test -s $@
+$(1)/pf_slice_%.lib: $(2)/6_final.def $(1)/nodrive/pf_slice.func.sdc flow/scripts/slice_views.tcl
+	$(3) RUN_LOG_NAME_STEM=views_$$* CORNERS=$$* VIEW_KIND=timing VIEW_CORNER=$$* \
+	  VIEW_SDC=$(1)/nodrive/pf_slice.func.sdc 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
+$(1)/pf_slice_%.spef: $(1)/pf_slice_%.lib
+	test -s $$@
 
-$(SLICE_VIEWS)/pf_slice.%.sdc: $(SLICE_RESULTS)/6_final.def constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS) flow/scripts/slice_views.tcl
-	@mkdir -p $(@D)
-	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_$* VIEW_KIND=sdc VIEW_SDC=$(CURDIR)/constraints/pf_slice.$*.sdc VIEW_OUT=$@
+$(1)/pf_slice.%.sdc: $(2)/6_final.def constraints/pf_slice.%.sdc $(SLICE_SDC_PARTS) flow/scripts/slice_views.tcl
+	@mkdir -p $$(@D)
+	$(3) RUN_LOG_NAME_STEM=views_$$* VIEW_KIND=sdc VIEW_SDC=$(CURDIR)/constraints/pf_slice.$$*.sdc VIEW_OUT=$$@
 
-$(SLICE_VIEWS)/pf_slice.lef: $(SLICE_RESULTS)/6_final.def flow/scripts/slice_views.tcl
-	@mkdir -p $(@D)
-	$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=views_lef VIEW_KIND=lef VIEW_SDC=$(CURDIR)/constraints/pf_slice.func.sdc VIEW_OUT=$@
+$(1)/pf_slice.lef: $(2)/6_final.def flow/scripts/slice_views.tcl
+	@mkdir -p $$(@D)
+	$(3) RUN_LOG_NAME_STEM=views_lef VIEW_KIND=lef VIEW_SDC=$(CURDIR)/constraints/pf_slice.func.sdc VIEW_OUT=$$@
 
-$(SLICE_VIEWS)/pf_slice.v: $(SLICE_RESULTS)/6_final.def
-	@mkdir -p $(@D)
-	cp $(SLICE_RESULTS)/6_final.v $@
+$(1)/pf_slice.v: $(2)/6_final.def
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.v $$@
 
-$(SLICE_VIEWS)/pf_slice.gds: $(SLICE_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/pf_slice.gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call slice_view_rules,$(SLICE_VIEWS),$(SLICE_RESULTS),$$(SLICE_VIEW_RUN)))
 
 # SLICE VIEWS FOR THE TOP
 # The abstract and the timing model come from the placed slice, so the top can be placed before the slice is
@@ -247,3 +253,92 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.def
 # SCAN SHIFT SIMULATION
 # The simulator's command line stands with the other tools.
 -include tools/scan_sim.mk
+
+# STALE-MAP REFRESH ECO
+# The frozen slice's routed database is changed by script, not rebuilt. The plan compares the resynthesized
+# netlist with the routed one (scripts/eco_patch.py); the patch puts the new cells into the keep-outs and
+# routes the touched nets again; the finish repairs timing on the ECO's own cells and writes the database,
+# DEF and netlist, then the GDS. The frozen layouts are read, never built, by these rules: a missing one fails
+# the rule.
+ECO_PNR_DIR := $(abspath $(BUILD))/eco/pnr
+ECO_SLICE_RESULTS := $(ECO_PNR_DIR)/pf_slice
+ECO_SLICE_REPORTS := $(ECO_SLICE_RESULTS)/reports
+ECO_SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk \
+  WORK_HOME=$(ECO_SLICE_RESULTS) RESULTS_DIR=$(ECO_SLICE_RESULTS) LOG_DIR=$(ECO_SLICE_RESULTS)/logs \
+  REPORTS_DIR=$(ECO_SLICE_REPORTS) OBJECTS_DIR=$(ECO_SLICE_RESULTS)/objects \
+  SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
+ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_*_RVT_SS_*.lib* \
+  asap7sc7p5t_*_LVT_SS_*.lib* asap7sc7p5t_*_SLVT_SS_*.lib* fakeram7_128x64.lib fakeram_256x128.lib))
+# Setup slack that the finish keeps in hand on the ECO's paths, and hold slack below which it repairs hold,
+# in ps. The sign-off's timing read the frozen slice 7 ps worse than the flow's own extraction.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 10
+
+.PHONY: eco-slice
+eco-slice: synth-slice-eco
+	$(MAKE) --no-print-directory $(ECO_SLICE_RESULTS)/6_final.gds
+
+STAMP_FILES_eco-frozen-slice = $(addprefix $(SLICE_RESULTS)/6_final,.odb .def .v)
+STAMP_FILES_eco-plan = $(ECO_SYNTH_DIR)/pf_slice/pf_slice.v scripts/eco_patch.py
+$(ECO_SLICE_RESULTS)/plan.txt: $(call content_stamp,eco-frozen-slice) $(call content_stamp,eco-plan)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --frozen $(SLICE_RESULTS)/6_final.v --frozen-def $(SLICE_RESULTS)/6_final.def \
+	  --new $(ECO_SYNTH_DIR)/pf_slice/pf_slice.v --liberty $(ECO_LIBERTY) --plan $@.new --report $(@D)/plan.rpt
+	mv $@.new $@
+
+# A copy of the plan without its first copied gate must fail the plan's check.
+.PHONY: eco-plan-bad
+eco-plan-bad:
+	@mkdir -p $(BUILD)/eco/plan_bad
+	sed '0,/^cell eco_u_/{/^cell eco_u_/d}' $(ECO_SLICE_RESULTS)/plan.txt > $(BUILD)/eco/plan_bad/plan.txt
+	! cmp -s $(ECO_SLICE_RESULTS)/plan.txt $(BUILD)/eco/plan_bad/plan.txt
+	if $(PYTHON) scripts/eco_patch.py --check --frozen $(SLICE_RESULTS)/6_final.v \
+	  --new $(ECO_SYNTH_DIR)/pf_slice/pf_slice.v --liberty $(ECO_LIBERTY) --plan $(BUILD)/eco/plan_bad/plan.txt \
+	  > $(BUILD)/eco/plan_bad/check.log 2>&1; then echo "the plan's check passed a plan with a gate missing"; exit 1; fi
+	grep -E '^eco_patch: FAILED' $(BUILD)/eco/plan_bad/check.log
+
+STAMP_FILES_eco-patch = tools/pnr.mk flow/pf_slice/config.mk $(SLICE_SDC) $(SLICE_SDC_PARTS) flow/scripts/eco_slice.tcl
+$(ECO_SLICE_RESULTS)/6_1_patch.odb: $(ECO_SLICE_RESULTS)/plan.txt $(call content_stamp,eco-patch)
+	rm -f $@
+	$(ECO_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=6_1_patch \
+	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_PLAN=$< ECO_OUT=$@
+	test -s $@
+
+STAMP_FILES_eco-finish = tools/pnr.mk flow/pf_slice/config.mk $(SLICE_SDC) $(SLICE_SDC_PARTS) \
+  flow/scripts/eco_slice_finish.tcl flow/scripts/clock_report.tcl
+$(ECO_SLICE_RESULTS)/6_final.def: $(ECO_SLICE_RESULTS)/6_1_patch.odb $(call content_stamp,eco-finish)
+	rm -f $@
+	$(ECO_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice_finish.tcl RUN_LOG_NAME_STEM=6_2_finish \
+	  ECO_IN=$< ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -s $@
+
+# The GDS takes the frozen one's fixed write date.
+$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_SLICE_RESULTS)/6_final.def scripts/gds_fixed_date.py
+	$(ECO_SLICE_FLOW) do-gds
+	$(PYTHON) scripts/gds_fixed_date.py $@
+
+# ECO SLICE HAND-OFF VIEWS
+ECO_SLICE_VIEWS := $(abspath $(BUILD))/eco/views/pf_slice
+ECO_SLICE_VIEW_RUN = $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl VIEW_DIR=$(ECO_SLICE_VIEWS)
+.PHONY: views-slice-eco
+views-slice-eco: $(call SLICE_VIEW_FILES,$(ECO_SLICE_VIEWS))
+$(eval $(call slice_view_rules,$(ECO_SLICE_VIEWS),$(ECO_SLICE_RESULTS),$$(ECO_SLICE_VIEW_RUN)))
+
+# TOP GDS WITH THE ECO SLICE
+# The frozen top's DEF is merged again with the ECO slice's GDS; the top itself is not edited.
+ECO_TOP_RESULTS := $(ECO_PNR_DIR)/oxlip_pf
+ECO_TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk \
+  WORK_HOME=$(ECO_TOP_RESULTS) RESULTS_DIR=$(ECO_TOP_RESULTS) LOG_DIR=$(ECO_TOP_RESULTS)/logs \
+  REPORTS_DIR=$(ECO_TOP_RESULTS)/reports OBJECTS_DIR=$(ECO_TOP_RESULTS)/objects \
+  SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+STAMP_FILES_eco-frozen-top = $(TOP_RESULTS)/6_final.def
+.PHONY: gds-top-eco
+gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
+$(ECO_TOP_RESULTS)/6_final.gds: $(call content_stamp,eco-frozen-top) $(ECO_SLICE_VIEWS)/pf_slice.gds \
+  $(ECO_SLICE_VIEWS)/pf_slice.lef scripts/gds_fixed_date.py
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(@D)/6_final.def
+	$(ECO_TOP_FLOW) do-gds
+	$(PYTHON) scripts/gds_fixed_date.py $@
+
+-include tools/eco.mk
