@@ -13,6 +13,12 @@ synth = "build/synth/oxlip_pf/oxlip_pf.v"
 def = "$layout/6_final.def"
 gds = "$eco/pnr/oxlip_pf/6_final.gds"
 
+# The ECO stays inside the slice, so the top keeps its frozen netlist, places, pins and outline.
+[frozen]
+start = "$layout/6_final.def"
+keep = ["netlist", "placement", "pins", "outline"]
+reason = "the stale-map refresh ECO changes only the slice's layout; the top is not edited and its GDS is merged again with the ECO slice's"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/oxlip_pf.func.sdc"]
