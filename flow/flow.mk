@@ -270,7 +270,8 @@ ECO_SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/
 ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_*_RVT_SS_*.lib* \
   asap7sc7p5t_*_LVT_SS_*.lib* asap7sc7p5t_*_SLVT_SS_*.lib* fakeram7_128x64.lib fakeram_256x128.lib))
 # Setup slack that the finish keeps in hand on the ECO's paths, and hold slack below which it repairs hold,
-# in ps. The sign-off's timing read the frozen slice 7 ps worse than the flow's own extraction.
+# in ps. Hold takes the frozen flow's margin. Setup keeps twice the frozen flow's, because the ECO's worst
+# path starts at a tag SRAM whose timing view is typical only.
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 10
 
