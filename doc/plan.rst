@@ -374,6 +374,119 @@ The top's clock tree keeps every port register of a level within 5% of the perio
 mean arrival at every corner. The port budgets count from that mean, so insertion delay does not
 eat into them, and only this spread does.
 
+Top clock tree
+--------------
+
+The signed-off top (``runs/signoff_top.rst``) still has the tree builder's own tree, 12 to 15 buffers deep
+and about 780 ps at the slow corner. The trunk below was built on the branch ``clock-plan`` and judged
+through routing against that tree (``runs/clock_top.rst``): setup after the finish +39.7 ps against +6.6 ps,
+hold buffers 3,172 against 4,900 at global route, 467 ps of insertion against 789 ps. It has not been
+through a sign-off run, and it is not in the flow of the signed-off layout.
+
+The top's ``core_clk`` tree is a planned trunk from the pin to fixed taps, and the tree builder adds only
+the leaves below the taps and below each clock gate. A root buffer beside the pin (x = 291.80 um on the
+south edge) feeds two branches:
+
+* the strip branch, an H-tree along the middle of the strip (y = 28.62 um) with three levels of two equal
+  arms, ending on eight taps an eighth of the die apart, and
+* the slice branch, which reaches the slices' clock pins through one buffer for each slice column.
+
+Each tap has one buffer for the ungated registers of its eighth of the die and, in the four middle
+eighths, a second one for the clock gates there (80 gates, 3,344 registers behind them). The ring head's
+522 core registers in the west column hang on a ninth tap at the column's foot (20.1, 60.5 um), fed from
+the westmost second-level node. The places follow from the top's floorplan as built in the run record "Top
+clock trunk: a planned trunk against the stock tree": die 583.63 x 291.60 um, strip from 1.08 to 56.16 um,
+slice clock pins 52.52 um from each slice's west edge, so at x = 92.70, 212.80, 332.89 and 452.99 um, on
+the slices' south edges at y = 56.16 and 179.28 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 30 24 18
+
+   * - level
+     - cell
+     - place (x in um)
+     - arms
+     - stage at SS (ps)
+   * - root
+     - BUFx16f
+     - 291.82, at the pin
+     - 26 um up, 62 um to the slice root
+     - about 40
+   * - strip root
+     - BUFx16f
+     - 291.82
+     - 2 x 145.9 um, M6
+     - 87.9
+   * - strip, first level
+     - BUFx16f
+     - 145.91, 437.72
+     - 2 x 73.0 um, M6
+     - 53.7
+   * - strip, second level
+     - BUFx16f
+     - 72.95, 218.86, 364.77, 510.68
+     - 2 x 36.5 um, M6, to the taps
+     - 38.1
+   * - tap and gate tap
+     - BUFx12
+     - 36.48 + 72.95 k
+     - leaves
+     -
+   * - slice root
+     - BUFx16f
+     - 272.84, y = 44.28
+     - 2 x 120.1 um, M6
+     - 75.5
+   * - column pair
+     - BUFx16f
+     - 152.75, 392.94, y = 48.60
+     - 2 x 60.0 um, M6
+     - 48.1
+   * - column
+     - BUFx16f
+     - under the lower slice's pin, y = 52.92
+     - 3 um to the lower pin, 126 um of M7 to the upper
+     - 59.5
+
+A stage is the buffer with its arms and the next buffer's input, at the slow corner with settled slew, the
+wires as RC ladders from the platform's layer values (M6 11.9 ohm and 0.176 fF per um, M7 12.5 ohm and
+0.147 fF, M5 19.3 ohm and 0.172 fF). The figures come from ``scripts/clock_stages.tcl``, which times these
+stages in the static timer. The arms are long, so the trunk takes BUFx16f: a pair of 145.9 um arms costs
+87.9 ps with it and 105.4 ps with BUFx12, and its slew at the next input stays under 100 ps. The column's
+stage counts a BUFx12 input at the upper pin, and the slice's pin (5.7 fF) adds a little.
+
+The sums give the plan's insertion delays at SS:
+
+* strip branch to the tap buffers: 40 + 87.9 + 53.7 + 38.1, about 220 ps,
+* slice branch to the upper pins: 40 + 75.5 + 48.1 + 59.5, about 223 ps, the lower pins 16 ps earlier,
+* below a tap: its buffer and one to four levels of the tree builder, and below a gate tap its buffer, one
+  level to the gates, the gate and the gate's own tree of two levels.
+
+The slice pins measured 199 to 210 ps at the tree, the taps' own trees 60 to 190 ps and the gates' 87 to
+134 ps (attempt 1 of the same record).
+
+A slice's registers are clocked at its pin plus the slice's own insertion delay of 265 ps, and they must
+come 20 to 50 ps after the top's mean (``TOP_SLICE_CLOCK_AIM``), so the top's registers belong at the
+slice pins' 200 to 225 ps plus 215 to 245 ps, that is 415 to 470 ps. We aim at 430 ps at the tree and no
+more than about 450 ps, against 735 to 755 ps of the stock tree. The gated registers come latest, at about
+430 ps in attempt 1, and are the aim of the other taps. After the tree, delay buffers (BUFx4, about 30 ps
+each at SS) in front of a tap's buffer or a gate bring every tap and every gate to within 10 ps of the
+gated registers' mean (``TOP_CLOCK_TAP_WINDOW``). The same balance runs again on a first global route,
+ahead of the global route stage's own route and repair. The spread allowed is the rule above, every port
+register within 50 ps of the mean. The kept tree measured 424 ps at the tree and 467 ps after the finish,
+over the aim, with the port registers within 21 ps (attempt 3 of the same record).
+
+The trunk runs on M6 across and M7 up and down, M7 being the only signal layer over a slice, with a
+non-default rule of twice the width and twice the spacing, so each trunk wire keeps a free track on either
+side and takes about three tracks. At most five trunk wires cross any upright cut of the strip, three arms
+of the strip branch and two of the slice branch, so the trunk takes about 15 of the strip's 860 M6 tracks.
+Over a slice a column wire takes three of 1,690 M7 tracks. Trunk nets are marked as clock nets, and no repair
+may size, move or remove their buffers. The leaves use RVT BUFx4, BUFx8 and BUFx12 with a
+skew bound of 40 ps, are estimated on M5 and are routed on M5 to M7. Flops and clock buffers are RVT:
+flops that placement's repair made LVT or SLVT go back to RVT ahead of the tree, and the LVT and SLVT
+flops are barred from every later repair.
+
 Resets
 ------
 
