@@ -48,6 +48,7 @@ mutants:
 -include tests/verification.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include flow/handoff.mk
 -include eco/eco.mk
 
 # EARLY SIGN-OFF
