@@ -275,6 +275,37 @@ if { [catch {
   }
   close $paths
 
+  # BOUNDARY OF EACH SLICE
+  # Worst slack of the paths that cross each slice's edge, in (through its input pins) and out (through its
+  # output pins), by the core clock. The integration notes quote these as the budgets that each of the eight
+  # contexts leaves.
+  foreach slice $slices {
+    set line {}
+    foreach direction {input output} label {in out} {
+      # The pin objects are kept, since names with bus indices would read as patterns.
+      set pins {}
+      foreach pin [get_pins -quiet $slice/* -filter "direction == $direction"] {
+        if { ![regexp {clk$} [get_full_name $pin]] } {
+          lappend pins $pin
+        }
+      }
+      if { [llength $pins] == 0 } {
+        result FAIL "boundary $slice" "no $direction pins found"
+        continue
+      }
+      foreach side {max min} check {setup hold} {
+        sta::with_output_to_variable text [list report_checks -through $pins -path_delay $side \
+          -group_path_count 1 -format slack_only -digits 1]
+        if { ![regexp {core_clk\s+(-?[0-9.]+)} $text -> slack] } {
+          result FAIL "boundary $slice" "no core_clk slack $label $check in: [regsub -all {\s+} $text { }]"
+          continue
+        }
+        lappend line "$label $check [format %+.1f $slack]"
+      }
+    }
+    puts [format "NOTE %-24s %s ps" "boundary $slice" [join $line {, }]]
+  }
+
 } message] } {
   result FAIL session "stopped: [lindex [split $message \n] 0]"
 }
