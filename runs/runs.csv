@@ -21,3 +21,6 @@ top routing run 8 (timing ECO),2026-12-20,oxlip_pf,GDS,-0.0023,-0.0023,0.0089,,0
 top routing run 9 (ECO with 20 ps in hand),2026-12-20,oxlip_pf,GDS,0.0149,0,0.0092,,0,9166,171007f
 top routing run 10 (clean build; runs/route_top.rst),2026-12-21,oxlip_pf,GDS,-0.0023,-0.0023,0.0090,1769,0,,e155685
 top routing run 11 (relay registers in the strip),2026-12-21,oxlip_pf,GDS,0.0066,0,0.0088,,0,,862e274
+slice ECO patch (stale-map refresh; runs/eco_slice.rst),2026-12-21,pf_slice,detailed route,-0.0074,,0.0104,0,0,,8ddc9b4
+slice ECO finish (runs/eco_slice.rst),2026-12-21,pf_slice,GDS and views,0.0224,0,0.0104,0,0,3210,8ddc9b4
+slice ECO partial sign-off runs (runs/eco_slice.rst),2026-12-21,pf_slice,sign-off (partial),0.0416,0,0.0081,,0,3210,8ddc9b4

@@ -1,0 +1,182 @@
+Slice ECO: stale-map refresh in the frozen routed slice
+======================================================
+
+The stale-map refresh of the ECO RTL patch (commit ``07ae657``) was built into the frozen slice's routed
+database by script, without a new placement or route of the slice. The frozen layout was the routed slice in
+``build/pnr/pf_slice`` of this clone, and the scripts were those of commit ``8ddc9b4``, run on four threads:
+
+.. code-block:: sh
+
+   make eco-slice views-slice-eco            # synthesis, plan, patch, finish, GDS and hand-off views
+   make scan-sim-slice-eco scan-sim-slice-eco-bad eco-plan-bad
+
+Synthesis took 12 s, the plan 37 s, the patch 10 s, the finish with its repair 25 s, the GDS 10 s and the
+views 1 min 48 s.
+
+Method
+------
+
+The patched RTL is synthesized with the frozen slice's script and constraints. The plan
+(``scripts/eco_patch.py``) then simulates the resynthesized netlist and the routed one over the same values
+of their shared start points, 8,192 patterns of registers (by name), SRAM outputs and ports. A quarter of
+the patterns are even random bits. The rest share one random value per pattern with a few bits flipped, so
+that the 26-bit tag compares and the count's all-ones detect see both outcomes. 126 endpoints differed:
+61 tag write-data bits of bank 0 and 62 of bank 1 (the valid bits never change), the way bit of both map
+read addresses and ``l2_way``.
+
+For each routed net in front of these endpoints, the plan tries the nets of the new netlist as a
+replacement and keeps the one that mends the most endpoints with the fewest new cells. One net per bank was
+enough, just ahead of the 64 write-data muxes, so the muxes, the map address and the in-flight compare stay
+as they were:
+
+.. code-block:: text
+
+   endpoints that differ before the patch: 126
+   rectified u_lookup._02349_ with u_lookup._02262_: 63 endpoints, 13 new cells
+   rectified u_lookup._02884_ with u_lookup._02932_: 63 endpoints, 16 new cells
+   endpoints that differ after the patch: 0
+
+Each copied cone stops at every routed net with the same signature, or the complement through one
+inverter, so only the miss count, the shift register, the all-ones detect, the select and their enables
+are new. The matching rests on signatures, not on a proof. The equivalence check below is what confirms
+it. The reset net that the new registers share (``_2648_``) takes its 18 and 16 new loads through one
+buffer per bank. The plan's own check applies the written plan to the routed netlist and simulates it
+against the new one over other patterns. A plan with one copied gate left out fails it (67 endpoints
+differ, ``make eco-plan-bad``).
+
+The patch (``flow/scripts/eco_slice.tcl``) starts from the frozen ``6_final.odb``, the database that the
+frozen DEF of the sign-off's frozen check was written from (``5_route.odb`` holds the same layout before the
+finish's last supply connection). It removes the 2,809 fillers and decaps in the two keep-outs,
+disconnects the two old drivers and places the new cells in their bank's keep-out. Every other instance is
+locked during legalization. Each bank's 15 new registers are scan flops (``SDFHx1``) on a new leaf buffer
+in the keep-out, a twin of the nearest leaf buffer and fed from that buffer's input. A first version of the
+patch hung them on the nearest leaves instead. That rerouted the leaves of some ``dmd_addr_q`` port
+registers, whose hold slack fell to +5.8 ps from over +11 ps. Each bank's registers form a segment of the
+core chain that passes the keep-out (chain 0 for bank 0, chain 1 for bank 1). A segment of 15 inverting
+links ends on an inverter, so every chain still repeats its scan input. The 191 nets whose pins changed were
+routed again incrementally, with no router violation left, and the gaps were filled.
+
+The finish (``flow/scripts/eco_slice_finish.tcl``) times the patched slice on extracted parasitics and
+repairs only the ECO's cells. Setup missed by 7.4 ps at the slow corner on the miss enable of the bank 1
+shift register (tag SRAM read, compare, miss, enable mux). Two ECO cells went to LVT, which gave +22.4 ps.
+Hold stood at +10.4 ps, above its 10 ps margin, so no hold repair ran.
+
+Touched cells
+-------------
+
+The share counts added, removed, resized and moved instances from the sign-off command's frozen figures,
+against the 20,365 netlist instances that the specification takes as the base. The frozen DEF holds 20,372
+logic cells and 4 SRAMs by our count, which gives the same share to two decimals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - cells added (30 registers, 114 logic cells, 2 reset buffers, 2 clock buffers, 2 scan inverters)
+     - 150
+   * - cells removed (the two old drivers and three gates that fed only them)
+     - 5
+   * - cells resized, cells moved
+     - 0, 0
+   * - touched, share of 20,365
+     - 155, 0.76% (limit 2%, at most 407)
+   * - nets routed again
+     - 190
+   * - fillers and decaps removed, placed again (not counted in the share)
+     - 2,809, 2,860
+
+138 of the added cells are RVT and 12 LVT.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen slice
+     - patched
+     - ECO slice
+   * - setup, slow corner, flow's extraction
+     - +47.5 ps
+     - -7.4 ps
+     - +22.4 ps
+   * - hold, fast corner, flow's extraction
+     - +9.1 ps
+     - +10.4 ps
+     - +10.4 ps
+   * - setup, sign-off (``setup_slack_ns``)
+     - +56.1 ps
+     -
+     - +41.6 ps
+   * - hold, sign-off (``hold_slack_ns``)
+     - +7.4 ps
+     -
+     - +8.1 ps
+
+The frozen flow figures are the finish report of the frozen build. Its sign-off figures come from a slack
+run on the frozen slice of this build (``eco-pd-frozen-slack``), and equal those of the slice's last whole
+run in ``runs/signoff.csv``. The ECO slice's sign-off figures come from the partial run ``eco-pd-timing``
+below. The ECO costs the slice 14.5 ps of its setup margin: the worst setup path is now
+the ECO's own, from the bank 1 tag SRAM to
+``u_lookup.u_tag1.miss_count_q[1]``, and its worst hold path is the frozen one from ``dmd_addr[9]``. The
+``core_clk`` insertion delay and the port registers' spread did not change (273.9 ps mean at the slow
+corner, port registers within 11.4 ps).
+
+Checks
+------
+
+Each sign-off run was partial, with a folder of its own under ``build/signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``--out``)
+     - checks
+     - result
+   * - ``eco-pd-frozen-slack`` (the frozen slice)
+     - slack
+     - pass
+   * - ``eco-pd-logic``
+     - frozen, equiv, rtl, structure, size, goals
+     - all pass but goals, which could not read the die area in a run without placement
+   * - ``eco-pd-timing``
+     - slack, electrical, clocks, placement, routing, macros, grid, parasitics, corners
+     - all pass
+   * - ``eco-pd-layout``
+     - drc, lvs, antenna, crossings, sdc, constrained, exceptions, power, ir, placement, frozen, goals
+     - all pass, antenna not applicable (the kit has no antenna rules)
+   * - ``eco-pd-drc-seed2`` to ``eco-pd-drc-seed5``
+     - drc, other window draws
+     - all pass
+
+Equivalence proved the ECO netlist equal to the resynthesized one at all 3,979 registers, 135 outputs and
+426 SRAM inputs, with ``scan_en`` at 0. The RTL check proved 3,977 of 3,979 register next states against
+the patched RTL and left ``u_lookup.u_queue0.held[1]`` and ``held[2]`` to 64 random runs of 20,000 cycles,
+with no difference. The layout run gave 0 DRC markers outside the 11 rules that stock blocks break (17,590
+markers there, which are not judged), a static drop of 0.31% (2.15 mV) at 23.0 mW on the workload's
+activity, and the touched share at 0.761% with the die area goal met (12,056 um2).
+
+The DRC deck runs on 36 of the die's 132 windows of 10 um, drawn at random. Four more draws (``--only drc
+--seed 2`` to ``5``) also gave 0 markers outside the stock rules. Taking each window's extent from its vias,
+the five draws together covered about half of ``eco_keepout_0`` and 58% of ``eco_keepout_1``. The rest of the
+keep-outs is checked by the router's rules only (the routing check, 0 violations on the whole die).
+
+The scan flush passed on all three chains (1,898, 1,897 and 181 flops), and the same netlist with one link
+cut failed it with 258 misses on chain 1.
+
+Not run or open
+---------------
+
+- The top's GDS was not merged again (``make gds-top-eco``), because the frozen top's routed database is
+  not in this build, and no check of the top with the ECO slice was run.
+- Part of each keep-out was never in a DRC window (see above).
+- No whole sign-off run of the ECO slice was made. The bench, gate-level simulation, coverage and mutants
+  of the ECO design were not run here.
+- The top's frozen table compares the frozen DEF with itself, since the top is not edited. It shows only
+  that ``files.def`` is the frozen DEF.
+- The slice's frozen table names the five removed gates as the plan gave them. A change of the RTL patch
+  gives other names, and the table must then take the new plan's remove lines.
+- The specification's base of 20,365 instances does not match the 20,376 netlist instances of this frozen
+  build. The share is under 0.8% against either.
