@@ -191,7 +191,7 @@ as each row gives. The runs that cover them are those of the ECO's bench and lay
      - The slice's instance count was given three ways (19,252, 20,372, 20,365), and the plan did not
        say whether fillers count, which the ECO moves by the thousand.
      - medium
-     - One base, the 20,365 netlist instances of the frozen layout. Fillers and decaps are counted
+     - One base, the 20,376 netlist instances of the frozen layout (20,372 cells, 4 SRAMs). Fillers and decaps are counted
        apart, outside the share and its base.
      - The ECO's frozen figures (runs/eco_slice.rst).
    * - E5

@@ -1032,7 +1032,8 @@ as ``refresh_en``.
 By count, each bank adds 15 flops, an incrementer, an all-ones detect, the feedback XOR and the
 select, about 45 cells, so about 90 cells for the slice before the cones they feed are counted. The
 new flops are scan flops with a synchronous reset like the rest, stitched into the slice's core
-chain that passes the keep-out of their bank, and clocked from the nearest leaf of the routed tree.
+chain that passes the keep-out of their bank, and clocked by a new leaf buffer in the keep-out, a twin of
+the nearest leaf buffer of the routed tree fed from the same net.
 
 The function of every gate downstream of the way select changes (64 tag write-back bits and the
 map read address per bank), so a copy of their cones would add and remove about 140 cells per
@@ -1056,9 +1057,9 @@ again. Outline, pins, pin order and every cell outside the change stay in place,
 edited.
 
 The specification allows the change to touch under 2% of the slice's instances. The routed slice
-holds 20,365 logic cells and SRAMs and 28,218 taps, fillers and decaps (frozen layout). We count
+holds 20,372 logic cells, 4 SRAMs and 28,207 taps, fillers and decaps (frozen layout). We count
 added, removed, resized and moved instances of the netlist (logic cells and SRAMs) from the sign-off
-command's frozen figures, against the netlist's 20,365 instances, so the change may touch at most
+command's frozen figures, against the netlist's 20,376 instances, so the change may touch at most
 407. Fillers and decaps are physical only. The ECO removes those where its cells go and fills the
 gaps again, and we count them apart, outside both the share and its base.
 

@@ -65,8 +65,8 @@ Touched cells
 -------------
 
 The share counts added, removed, resized and moved instances from the sign-off command's frozen figures,
-against the 20,365 netlist instances that the specification takes as the base. The frozen DEF holds 20,372
-logic cells and 4 SRAMs by our count, which gives the same share to two decimals.
+against the 20,376 netlist instances that the specification takes as the base (20,372 logic cells and 4
+SRAMs of the frozen DEF).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ logic cells and 4 SRAMs by our count, which gives the same share to two decimals
      - 5
    * - cells resized, cells moved
      - 0, 0
-   * - touched, share of 20,365
+   * - touched, share of 20,376
      - 155, 0.76% (limit 2%, at most 407)
    * - nets routed again
      - 190
@@ -178,5 +178,5 @@ Not run or open
   that ``files.def`` is the frozen DEF.
 - The slice's frozen table names the five removed gates as the plan gave them. A change of the RTL patch
   gives other names, and the table must then take the new plan's remove lines.
-- The specification's base of 20,365 instances does not match the 20,376 netlist instances of this frozen
-  build. The share is under 0.8% against either.
+- The share was first planned against 20,365 instances, a miscount of the frozen DEF; the specification
+  now gives 20,376, and the share is under 0.8% against either.
