@@ -333,6 +333,7 @@ ECO_TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow
   REPORTS_DIR=$(ECO_TOP_RESULTS)/reports OBJECTS_DIR=$(ECO_TOP_RESULTS)/objects \
   SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(ECO_SLICE_VIEWS)
 STAMP_FILES_eco-frozen-top = $(TOP_RESULTS)/6_final.def
+$(call content_stamp,eco-frozen-top): $(TOP_RESULTS)/6_final.def
 .PHONY: gds-top-eco
 gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 $(ECO_TOP_RESULTS)/6_final.gds: $(call content_stamp,eco-frozen-top) $(ECO_SLICE_VIEWS)/pf_slice.gds \
