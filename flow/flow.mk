@@ -338,7 +338,7 @@ $(call content_stamp,eco-frozen-top): $(TOP_RESULTS)/6_final.def
 gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
 $(ECO_TOP_RESULTS)/6_final.gds: $(call content_stamp,eco-frozen-top) $(ECO_SLICE_VIEWS)/pf_slice.gds \
   $(ECO_SLICE_VIEWS)/pf_slice.lef scripts/gds_fixed_date.py
-	@mkdir -p $(@D)
+	@mkdir -p $(@D)/logs $(@D)/reports $(@D)/objects
 	cp $(TOP_RESULTS)/6_final.def $(@D)/6_final.def
 	$(ECO_TOP_FLOW) do-gds
 	$(PYTHON) scripts/gds_fixed_date.py $@
