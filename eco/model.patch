@@ -1,3 +1,99 @@
+diff -ruN a/model/cases.py b/model/cases.py
+--- a/model/cases.py
++++ b/model/cases.py
+@@ -4,8 +4,8 @@
+ from pathlib import Path
+ 
+ from .hashes import (LINES_PER_ZONE, TAG_BITS, ZONE_BITS, bank_of, line_of, set_key,
+-                     set_of, slice_of, zone_from, zone_of)
+-from .slice import STRIDES, Prefetcher
++                     set_of, slice_of, tag_of, zone_from, zone_of)
++from .slice import MISS_COUNT_WRAP, STRIDES, Prefetcher, Slice, TagEntry, tag_row_word
+ 
+ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ LANES = 4
+@@ -383,24 +383,73 @@
+         if "pool_window_peak" in info:
+             print(f"  per lane: {info['pool_repeat_percent']} percent repeats of slice and bank, "
+                   f"peak {info['pool_window_peak']} in {SPREAD_WINDOW}")
++    write_refresh_rule(out_dir)
++    print(f"{REFRESH_RULE_FILE}: {REFRESH_RULE_VECTORS} tag lookups")
+     return 0
+ 
+ 
++# REFRESH RULE VECTORS
++# One tag lookup each, from a random tag row, miss count and shift register, through the model's
++# slice. The bench's own reference must give the same way, hit, refresh, row, count and register.
++
++REFRESH_RULE_FILE = "refresh_rule.hex"
++REFRESH_RULE_VECTORS = 2000
++
++
++def entry_from(word):
++    return TagEntry(bool(word >> 31 & 1), word >> 26 & 0x1F, word & ((1 << TAG_BITS) - 1))
++
++
++def refresh_rule_vector(rng):
++    valid = rng.choice([(0, 0), (1, 0), (0, 1), (1, 1), (1, 1), (1, 1)])
++    words = [(valid[way] << 31) | (rng.randrange(32) << 26) | rng.getrandbits(TAG_BITS) for way in range(2)]
++    zone = rng.getrandbits(ZONE_BITS)
++    pick = rng.randrange(4)
++    if pick < 2:
++        zone = zone_from(words[pick] & ((1 << TAG_BITS) - 1), set_of(zone), bank_of(zone))
++    count = rng.choice([MISS_COUNT_WRAP - 2, MISS_COUNT_WRAP - 1, MISS_COUNT_WRAP - 1, 0,
++                        rng.randrange(MISS_COUNT_WRAP)])
++    lfsr = rng.randrange(1, 256)
++    refresh_en = rng.randrange(2)
++
++    part = Slice(slice_of(zone))
++    part.refresh_en = bool(refresh_en)
++    bank = part.banks[bank_of(zone)]
++    bank.tags[set_of(zone)] = [entry_from(words[0]), entry_from(words[1])]
++    bank.miss_count = count
++    bank.lfsr = lfsr
++    result = part.lookup(line_of(zone, 0))
++    row = tag_row_word(bank.tags[set_of(zone)])
++    fields = [(words[1] << 32) | words[0], zone, count, lfsr, refresh_en, result.way, int(result.hit),
++              int(result.refresh), row, bank.miss_count, bank.lfsr]
++    return " ".join(f"{field:x}" for field in fields)
++
++
++def write_refresh_rule(out_dir):
++    rng = random.Random(6)
++    lines = [refresh_rule_vector(rng) for _ in range(REFRESH_RULE_VECTORS)]
++    Path(out_dir, REFRESH_RULE_FILE).write_text(f"{len(lines):x}\n" + "".join(line + "\n" for line in lines))
++
++
+ def check_all(cases_dir):
+     cases_dir = Path(cases_dir)
+     passed = 0
+     failed = 0
+     with tempfile.TemporaryDirectory() as scratch:
++        names = []
+         for builder in CASE_BUILDERS:
+             case = builder()
+             write_case(case, scratch)
+-            for name in case_files(case.name):
+-                committed = cases_dir / name
+-                fresh = Path(scratch) / name
+-                if committed.is_file() and committed.read_bytes() == fresh.read_bytes():
+-                    passed += 1
+-                else:
+-                    failed += 1
+-                    print(f"  FAIL {committed} differs from the generator or is missing")
++            names += case_files(case.name)
++        write_refresh_rule(scratch)
++        names.append(REFRESH_RULE_FILE)
++        for name in names:
++            committed = cases_dir / name
++            fresh = Path(scratch) / name
++            if committed.is_file() and committed.read_bytes() == fresh.read_bytes():
++                passed += 1
++            else:
++                failed += 1
++                print(f"  FAIL {committed} differs from the generator or is missing")
+     print(f"{passed} passed, {failed} failed")
+     return 1 if failed else 0
 diff -ruN a/model/selftest.py b/model/selftest.py
 --- a/model/selftest.py
 +++ b/model/selftest.py
