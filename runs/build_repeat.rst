@@ -38,3 +38,8 @@ the placer and router give other results, so the count is part of the flow.
 The first ``make -j3 signoff`` stopped in the slice's routing, because a parallel make ran the
 flow's route and fill stages, named on one command line, at the same time (the fill stage found no
 routed database). The flow's stage commands now run with ``-j1`` (``f694f42``).
+
+The top repeats too. The top of the whole ``make signoff`` run of ``1ace960`` and a second build of the
+same flow in another build folder (from synthesis, for the ECO's top GDS, at ``c66c428``, whose commits
+since touched no stage of the frozen top) gave byte-identical ``6_final.def`` files, at the pinned eight
+threads.
