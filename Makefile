@@ -94,6 +94,7 @@ check-routed-top: $(TOP_RESULTS)/6_final.def
 # Whole runs record their figures in runs/signoff.csv (SIGNOFF_RECORD= leaves it alone).
 SIGNOFF_RECORD ?= --record
 signoff: signoff-slice signoff-top own-checks
+	$(MAKE) --no-print-directory signoff-eco
 signoff-slice: views-slice
 	signoff run signoff/pf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pf_slice
 signoff-top: gds-top views-slice bump-sources-check | signoff-slice
@@ -102,6 +103,25 @@ bump-sources-check: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(BUILD)/bumps
 	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/bumps/oxlip_pf.bumps.toml
 	diff signoff/oxlip_pf.bumps.toml $(BUILD)/bumps/oxlip_pf.bumps.toml
+# The ECO: the slice's ECO stage on the frozen routed slice, the top's GDS merged again with it, the whole
+# runs of both, which make signoff starts after the frozen ones (one whole run at a time), and the own
+# checks on the ECO design.
+.PHONY: signoff-eco signoff-slice-eco signoff-top-eco own-checks-eco flat-timing-eco check-slvt-slice-eco
+signoff-eco: signoff-slice-eco signoff-top-eco own-checks-eco
+signoff-slice-eco: views-slice-eco
+	signoff run signoff/pf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/pf_slice_eco
+signoff-top-eco: gds-top-eco | signoff-slice-eco
+	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
+own-checks-eco: views-slice-eco gds-top-eco
+	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad eco-plan-bad \
+	  check-slvt-slice-eco flat-timing-eco
+check-slvt-slice-eco: views-slice-eco
+	$(MAKE) --no-print-directory check-slvt-slice CHECK_SLICE_DEF=$(ECO_SLICE_RESULTS)/6_final.def
+flat-timing-eco: views-slice-eco gds-top-eco
+	$(MAKE) --no-print-directory -k flat-timing FLAT_DIR=$(BUILD)/eco/flat \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/pf_slice.v FLAT_SLICE_SPEF_slow=$(ECO_SLICE_VIEWS)/pf_slice_slow.spef \
+	  FLAT_SLICE_SPEF_fast=$(ECO_SLICE_VIEWS)/pf_slice_fast.spef
+
 own-checks: gds-top
 	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
 	  check-floorplan check-floorplan-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad

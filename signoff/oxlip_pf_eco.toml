@@ -71,6 +71,7 @@ name = "pf_slice"
 lef = "$eco/views/pf_slice/pf_slice.lef"
 gds = "$eco/views/pf_slice/pf_slice.gds"
 lib = { slow = "$eco/views/pf_slice/pf_slice_slow.lib", typical = "$eco/views/pf_slice/pf_slice_typical.lib", fast = "$eco/views/pf_slice/pf_slice_fast.lib" }
+report = "build/signoff/pf_slice_eco/report.json"
 
 [[crossing]]
 scheme = "reset"
