@@ -153,3 +153,31 @@ either copy of it.
 Its figures (``runs/signoff.csv``): setup slack +56.1 ps, hold slack +7.4 ps, 22.95 mW, 14,547 synthesized
 cells, wire 159,147 um. The slice was later rebuilt from synthesis at the same thread count, and its DEF's
 components and wires came out identical.
+
+Run of one ``make signoff`` from a fresh clone
+----------------------------------------------
+
+A fresh clone of ``1ace960`` with an empty build folder ran ``make -j3 signoff SIGNOFF_JOBS=6``, which built
+the slice from synthesis to its views and judged it whole with ``--record`` while the top was laid out
+beside it. The slice's layout is byte for byte the one of the earlier runs (``runs/build_repeat.rst``), so
+the recorded figures in ``runs/signoff.csv`` came out unchanged. The run took 2,040 s.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 289 s
+   PASS  slack        36 of 36 items passed, 882 s
+   PASS  clocks       16 of 16 items passed, 1416 s
+   PASS  power        4 of 4 items passed, 1672 s
+   PASS  ir           2 of 2 items passed, 1838 s
+   PASS  gatesim      24 of 24 items passed, 1865 s
+   PASS  drc          3 of 3 items passed, 1919 s
+   PASS  mutants      2 of 2 items passed, 2040 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``report.json``): setup +56.1 ps (func, SS), hold +7.4 ps (FF), 22.95 mW at TT on the workload
+(20.34 mW of it the SRAMs' stated power), IR drop 0.31% (2.15 mV), die 108.38 x 111.24 um (12,056 um2
+against the locked goal of 12,100), 20,372 placed cells, lines 99.6% and branches 99.2% covered, mutants
+100% and control mutants 85%. The goal on the die area is the locked outline's, new in this run.

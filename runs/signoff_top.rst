@@ -176,3 +176,72 @@ Not checked
 - The timing repairs turned some of the top's flops into SLVT cells (for example
   ``u_cand_steer.g_stage[15].g_entry[2].entry_q[42]``, ``SDFHx4_ASAP7_75t_SL``), where the plan gives RVT
   flops. The share stays under 35%.
+
+Run of one ``make signoff`` from a fresh clone: SIGNOFF PASS
+------------------------------------------------------------
+
+A fresh clone of ``1ace960`` with an empty build folder ran ``make -j3 signoff SIGNOFF_JOBS=6``. It built
+both levels from synthesis, judged the slice whole while the top was laid out, then the top whole with
+``--record``, and ran the project's own checks beside them. The top's layout differs from the final layout
+above in one respect: the repair from global routing on no longer buffers the nets over the slices against
+crosstalk (``runs/cell_account_top.rst``). The top's run took 8,318 s on six jobs, most of it in DRC (354
+windows), and the whole command ended with exit status 0.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  lvs          7 of 7 items passed, 1110 s
+   PASS  electrical   13 of 13 items passed, 1503 s
+   PASS  slack        36 of 36 items passed, 1509 s
+   PASS  power        4 of 4 items passed, 2167 s
+           note: each pf_slice counts with the 22.95 mW of its own run
+   PASS  rtl          7 of 7 items passed, 2219 s
+   PASS  ir           2 of 2 items passed, 3098 s
+           pass drop/VDD: 1.5554 % (at most 2), 10.9 mV at u_slice5 (214.461, 233.637)
+           pass drop/VSS: 1.4807 % (at most 2), 10.4 mV at u_slice5 (214.461, 233.253)
+   PASS  gatesim      24 of 24 items passed, 3319 s
+   PASS  clocks       16 of 16 items passed, 4836 s
+   PASS  mutants      2 of 2 items passed, 5853 s
+   PASS  drc          3 of 3 items passed, 8318 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS oxlip_pf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``report.json``, recorded in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first whole run (``171007f``)
+     - this run (``1ace960``)
+   * - worst setup / hold slack
+     - +12.2 / +7.9 ps
+     - +18.3 / +9.1 ps
+   * - power at TT, of it the eight slices
+     - 200.2 mW
+     - 198.4 mW, 183.6 mW
+   * - IR drop VDD / VSS
+     - 3.80% / 3.19% (failed)
+     - 1.56% / 1.48%
+   * - top cell area, placed cells
+     - 8,897 um2
+     - 6,976 um2, 48,630
+   * - wire length
+     - 1.205 m
+     - 1.084 m
+   * - clock latency, port register spread
+     -
+     - 754 ps, 20.7 ps
+
+The project's own checks in the same command all passed: flat timing in all four mode and corner runs
+(setup top +3.7 ps and slices +47.9 ps at SS in func, hold top +7.7 ps and slices +11.1 ps at FF), the
+scan flush of the routed top through all 27 chains with no miss (the cut-link copy fails chain 24), the
+four-state reset simulation (197,150 values, none unknown), the SLVT share (slice 1.0%, top 20.5%), the
+floorplan and pin order of the placed and routed top, and the bump feed points against the routed
+straps. Each bad case failed as it must.
+
+The IR drop rose from the 0.51% of the partial run on the previous final layout to 1.56%, with the same
+grid and bump plan and the same slice power. We have not traced the cause. The drop stays under the top's
+2%, and with the slice's own 0.31% under the specification's 3% per rail.
