@@ -24,3 +24,7 @@ top routing run 11 (relay registers in the strip),2026-12-21,oxlip_pf,GDS,0.0066
 slice ECO patch (stale-map refresh; runs/eco_slice.rst),2026-12-21,pf_slice,detailed route,-0.0074,,0.0104,0,0,,8ddc9b4
 slice ECO finish (runs/eco_slice.rst),2026-12-21,pf_slice,GDS and views,0.0224,0,0.0104,0,0,3210,8ddc9b4
 slice ECO partial sign-off runs (runs/eco_slice.rst),2026-12-21,pf_slice,sign-off (partial),0.0416,0,0.0081,,0,3210,8ddc9b4
+top routing without crosstalk buffering (runs/cell_account_top.rst),2026-12-21,oxlip_pf,GDS,0.0090,0,0.0094,,0,7279,1ace960
+slice whole sign-off in make signoff (runs/signoff_slice.rst),2026-12-21,pf_slice,SIGNOFF PASS,0.0561,0,0.0074,,0,3189,1ace960
+top whole sign-off in make signoff (runs/signoff_top.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0183,0,0.0091,,0,6976,1ace960
+top clock trunk attempt 3 (branch clock-plan; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0397,0,0.0058,,0,,1c8f38e
