@@ -2,15 +2,17 @@
 Integration notes
 =================
 
-Oxlip-PF is delivered as one hard block, ``oxlip_pf``, in ASAP7. The top's floorplan run gave a
-die of 552.96 x 276.48 um, which is derived again from the routed slice before the top is routed.
-It contains eight copies of the hardened partition ``pf_slice``. The chip sees only the top's pins. These notes
-list what the chip must provide and what it gets.
+Oxlip-PF is delivered as one hard block, ``oxlip_pf``, in ASAP7, with a die of 583.63 x 291.60 um
+(170,187 um2, the sign-off's ``die_area_um2``). It contains eight copies of the hardened partition
+``pf_slice``, each 108.38 x 111.24 um (12,056 um2). Both die areas are figures of the whole sign-off runs
+(``runs/signoff.csv``), and the locked outline bounds them at 170,500 and 12,100 um2. The chip sees only
+the top's pins. These notes list what the chip must provide and what it gets.
 
 Views
 =====
 
-The Makefile builds the hand-off views from the routed databases.
+``make handoff`` builds the hand-off views from the routed databases into ``build/handoff/frozen``, with
+a ``SHA256SUMS`` file. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +20,26 @@ The Makefile builds the hand-off views from the routed databases.
 
    * - view
      - content
-   * - slice GDS and LEF
-     - ``pf_slice`` layout and abstract, one for all eight instances
-   * - slice Liberty
-     - one file per corner: slow (SS 0.63 V 100 C) and fast (FF 0.77 V 0 C)
-   * - top GDS
-     - ``oxlip_pf`` with the slices merged in
-   * - netlists
-     - per level, after routing, with the scan chains stitched
-   * - SPEF
-     - per level, slow and fast, from the kit's one set of extraction rules
-   * - SDC
-     - per level and mode (``func``, ``shift``)
+   * - ``pf_slice.gds``, ``pf_slice.lef``
+     - the slice's layout and abstract, one for all eight instances
+   * - ``pf_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the slice's timing model per corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), each
+       written in a session with only that corner loaded
+   * - ``oxlip_pf.gds``
+     - the top with the slices merged in
+   * - ``pf_slice.v``, ``oxlip_pf.v``
+     - netlists per level after routing, with the scan chains stitched
+   * - ``*_slow.spef``, ``*_fast.spef``
+     - per level, extracted with the kit's one set of extraction rules, so both corners' files agree
+   * - ``pf_slice.func.sdc``, ``.shift.sdc``, ``oxlip_pf.func.sdc``, ``.shift.sdc``
+     - per level and mode. The slice's are written against its routed tree. The top's are the files
+       that its sign-off reads, with ``oxlip_pf.shared.sdc`` beside them, which needs the sign-off
+       command's SDC helper (``/opt/signoff/sdc.tcl``) on the reading machine.
 
-Until every level passes sign-off, the views come from the best routed database and are marked as
-not signed off. The slice's views are built from its routed database, and its sign-off run on
-commit ``8677ddb`` still fails the gate-level simulation and the clock pin slew. The top has not
-been routed. Every timing and power figure that rests on the SRAM macros is an estimate, because
-the kit's SRAM views are typical only. Our constraints add 10% to every SRAM delay and check at
-every corner to cover that.
+The frozen design is signed off at both levels by the whole runs of one ``make signoff`` from a fresh
+clone (``runs/signoff_slice.rst``, ``runs/signoff_top.rst``). Every timing and power figure that rests on
+the SRAM macros is an estimate, because the kit's SRAM views are typical only. Our constraints add 10% to
+every SRAM delay and check at every corner to cover that.
 
 Clocks and resets
 =================
@@ -104,9 +107,29 @@ fails when the committed file no longer matches them.
 The top's IR check feeds the straps at those points and holds the drop inside the block to 2% of the
 supply, with each slice counted as a load of its own total power. The slices are fed by the top's grid and
 hold their own drop to 1%. Each slice draws 22.9 mW at TT on the workload, an estimate from its sign-off
-run that rests on the typical-only SRAM views, so the eight draw about 183 mW. The slice's own drop is
-0.31% in that run. A chip with another bump plan must run the top's IR check again with its own feed
-points. Signals use M1 to M7, and M8 and M9 carry only power.
+run that rests on the typical-only SRAM views, so the eight draw 183.6 mW of the block's 198.4 mW. The
+slice's own drop is 0.31% in its run, and the top's 1.56% on ``VDD`` and 1.48% on ``VSS`` in its run, so
+the two levels add up to under 1.9% against the specification's 3% per rail (both runs of ``make
+signoff`` of ``1ace960``). A chip with another bump plan must run the top's IR check again with its own
+feed points. Signals use M1 to M7, and M8 and M9 carry only power.
+
+Clock insertion
+===============
+
+The chip sees the block's clock pins only. Inside, ``core_clk`` reaches the top's registers after 754 ps
+at the slow corner on average (the top's sign-off run), and each slice's registers after its clock pin's
+arrival plus the slice's own 265 ps (slow) or 139 ps (fast). The top's tree delays the slices' clock pins
+so that their registers sit just after the top's mean. The port budgets count from the mean arrival at
+each level's port registers, and those lie within 20.7 ps of it at the top and 11.7 ps in the slice, so
+the chip's clock tree may treat the block as one sink with that insertion delay.
+
+Run records
+===========
+
+``runs/signoff_slice.rst`` and ``runs/signoff_top.rst`` hold the sign-off runs and their report lines,
+``runs/signoff.csv`` the recorded figures, ``runs/build_repeat.rst`` the repeated builds,
+``runs/cell_account_top.rst`` the top's cells by kind, ``runs/clock_top.rst`` the clock trunk attempts,
+``runs/eco_slice.rst`` the ECO on the slice, and ``runs/runs.csv`` the table of every layout run.
 
 Flat timing
 ===========
@@ -161,11 +184,9 @@ shift mode too, which is pessimistic.
      - the four sessions on the top after global routing, without the top's SPEF. The top's own nets
        are not judged, so the run ends ``INCOMPLETE`` at best.
 
-The four sessions of ``flat-timing-dev`` on the top after its global routing, with the
-slice's routed netlist and SPEF, gave the figures below. The top's own nets carry no parasitics
-there, so its figures are not final. Every session also failed on two unconstrained endpoints, the
-D pins of the first stages of the two reset synchronizers, whose reset pins have a
-``set_max_delay`` bound but no input delay in the top's SDC.
+The four sessions of the whole ``make signoff`` run of ``1ace960`` (``runs/signoff_top.rst``), on the
+routed top with the routed slice's netlist and SPEF under each of the eight instances, gave the figures
+below. Every session passed, with no endpoint unconstrained or unannotated.
 
 .. list-table::
    :header-rows: 1
@@ -178,38 +199,96 @@ D pins of the first stages of the two reset synchronizers, whose reset pins have
      - hold, slices (ps)
      - session
    * - func, slow
-     - -0.6 (1 failing)
+     - +3.7
      - +47.9
-     - -12.3 (4 failing)
-     - +27.1
-     - 558 s, 4.0 GB
+     - +28.5
+     - +36.2
+     - 1,010 s, 5.6 GB
    * - func, fast
-     - +225.0
+     - +225.1
      - +422.9
-     - -13.7 (16 failing)
+     - +7.7
      - +11.1
-     - 563 s, 3.8 GB
+     - 918 s, 5.1 GB
    * - shift, slow
-     - +341.8
+     - +191.8
      - +294.8
-     - -12.3 (4 failing)
-     - +17.5
-     - 536 s, 4.0 GB
+     - +28.5
+     - +36.2
+     - 1,004 s, 5.5 GB
    * - shift, fast
-     - +677.3
+     - +591.8
      - +666.2
-     - -13.7 (16 failing)
+     - +7.7
      - +11.1
-     - 490 s, 3.8 GB
+     - 871 s, 5.1 GB
 
-The slices' worst figure is the same in all eight, within 20 ps. The top's setup miss is the
-``pf_occ[21]`` input path, and its hold misses are scan links between the top's own registers. The
-bad run failed setup in every slice at -3132 to -3188 ps, each at ``dmd_valid_q[0]``, in 592 s.
+The slices' worst figures are the same in all eight contexts to the tenth of a picosecond. The top's
+setup at the slow corner (+3.7 ps) is thinner than the +18.3 ps of its sign-off run with the slices as
+timing models, since read flat the port budgets count from the mean arrival of every register, the
+slices' too.
 
-A net that crosses a slice's boundary is driven from one level and annotated by that level's SPEF.
-In the development run, a slice's side of a net driven by the top was not used: scaling the
-slice's ``dmd_valid[0]`` port wire by 2000 left every slack unchanged. Whether the top's SPEF and the
-slice's are joined at the slice pins is still to be seen on the routed top.
+Port budgets by context
+-----------------------
+
+The slice keeps 350 ps of the period at its ports and the top 650 ps. What each context leaves is the
+worst slack of the paths that cross the slice's edge, into it (top register to slice port register) and
+out of it, in functional mode with the core clock: setup at the slow corner, hold at the fast one. The
+table comes from ``make flat-timing`` with the boundary report of ``212923d``, on the same databases as
+above. Shift mode holds its paths at 10 ns and leaves several nanoseconds on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - context
+     - in, setup SS (ps)
+     - in, hold FF (ps)
+     - out, setup SS (ps)
+     - out, hold FF (ps)
+   * - ``u_slice0``
+     - +243.5
+     - +79.3
+     - +133.2
+     - +95.2
+   * - ``u_slice1``
+     - +206.6
+     - +69.4
+     - +313.8
+     - +41.0
+   * - ``u_slice2``
+     - +244.6
+     - +59.0
+     - +225.5
+     - +44.0
+   * - ``u_slice3``
+     - +139.9
+     - +61.2
+     - +234.7
+     - +65.1
+   * - ``u_slice4``
+     - +237.0
+     - +59.5
+     - +214.0
+     - +122.5
+   * - ``u_slice5``
+     - +236.0
+     - +129.9
+     - +221.1
+     - +87.7
+   * - ``u_slice6``
+     - +190.3
+     - +116.4
+     - +203.9
+     - +78.6
+   * - ``u_slice7``
+     - +175.6
+     - +114.2
+     - +133.7
+     - +133.2
+
+Every crossing keeps at least 133 ps of setup and 41 ps of hold, more than the 50 ps by which the
+sign-off's clocks check lets a level's port registers spread around their mean arrival.
 
 Scan
 ====

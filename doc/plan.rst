@@ -1002,8 +1002,12 @@ Threshold voltages
 At most 35% of the cells of each level may be SLVT. Flops and clock buffers are RVT. SLVT is meant
 for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SLVT in the slice and
 11.3% in the top, and the placed top after the RTL changes holds 7.1%. After routing, the slice holds
-1.0% and the top 20.0%, since the top's timing repairs and ECO chose SLVT on the strip's long paths
-(``make check-slvt``).
+1.0% and the top 20.5% (``make signoff`` of ``1ace960``), since the top's timing repairs and ECO chose
+SLVT on the strip's long paths (``make check-slvt``). The same repairs made 336 of the top's 7,400 flops
+and clock gates LVT or SLVT, against the plan's RVT flops, because the top's flow does not bar those
+cells from repair. The clock trunk of the branch ``clock-plan`` bars them and keeps every flop RVT
+(``runs/clock_top.rst``). That change has not been taken into the main line, since it belongs with the
+trunk.
 
 Stale-map refresh ECO
 =====================
