@@ -11,8 +11,10 @@ the top's pins. These notes list what the chip must provide and what it gets.
 Views
 =====
 
-``make handoff`` builds the hand-off views from the routed databases into ``build/handoff/frozen``, with
-a ``SHA256SUMS`` file. Nothing of it is committed.
+``make handoff`` builds the hand-off views from the routed databases into ``build/handoff/frozen`` and,
+for the stale-map refresh ECO, ``build/handoff/eco``, each with a ``SHA256SUMS`` file. The ECO folder holds
+the ECO slice's views and the top's GDS merged again with it. The top's netlist, SPEF and SDC are the
+frozen top's, since the ECO does not edit the top. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,10 @@ HANDOFF_FROZEN := $(addprefix $(HANDOFF_DIR)/frozen/, \
   oxlip_pf.gds oxlip_pf.v oxlip_pf_slow.spef oxlip_pf_fast.spef oxlip_pf.func.sdc oxlip_pf.shift.sdc \
   oxlip_pf.shared.sdc)
 
-.PHONY: handoff handoff-frozen
-handoff: handoff-frozen
+HANDOFF_ECO := $(subst /frozen/,/eco/,$(HANDOFF_FROZEN))
+
+.PHONY: handoff handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco
 handoff-frozen: $(HANDOFF_FROZEN)
 	cd $(HANDOFF_DIR)/frozen && sha256sum $(notdir $(HANDOFF_FROZEN)) > SHA256SUMS
 
@@ -33,3 +35,19 @@ $(HANDOFF_DIR)/frozen/oxlip_pf_%.spef: $(TOP_RESULTS)/6_final.def
 $(HANDOFF_DIR)/frozen/oxlip_pf.%.sdc: constraints/oxlip_pf.%.sdc
 	@mkdir -p $(@D)
 	sed 's|^source constraints/|source [file dirname [info script]]/|' $< > $@
+
+# The ECO: the ECO slice's views, the top's GDS merged again with the ECO slice, and the top's own files,
+# which the ECO leaves as they are.
+handoff-eco: $(HANDOFF_ECO)
+	cd $(HANDOFF_DIR)/eco && sha256sum $(notdir $(HANDOFF_ECO)) > SHA256SUMS
+
+$(HANDOFF_DIR)/eco/pf_slice%: $(ECO_SLICE_VIEWS)/pf_slice%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/eco/oxlip_pf.gds: $(ECO_TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/eco/oxlip_pf%: $(HANDOFF_DIR)/frozen/oxlip_pf%
+	@mkdir -p $(@D)
+	cp $< $@
