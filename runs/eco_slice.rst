@@ -180,3 +180,50 @@ Not run or open
   gives other names, and the table must then take the new plan's remove lines.
 - The share was first planned against 20,365 instances, a miscount of the frozen DEF; the specification
   now gives 20,376, and the share is under 0.8% against either.
+
+Whole sign-off run: SIGNOFF PASS
+--------------------------------
+
+The ECO slice was then judged whole, with ``--record``, on the ECO database of ``8ddc9b4`` (the frozen
+slice of ``1ace960`` underneath, byte for byte the signed-off one) and the patched tree of ``740fe17``
+(RTL, model and bench patches), after the frozen top's whole run had ended:
+
+.. code-block:: sh
+
+   signoff run signoff/pf_slice_eco.toml -j 6 --record --out build/signoff/pf_slice_eco
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 139 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  equiv        6 of 6 items passed, 356 s
+   PASS  bench        16 of 16 items passed, 1940 s
+   PASS  slack        36 of 36 items passed, 2097 s
+   PASS  rtl          7 of 7 items passed, 2103 s
+   PASS  ir           2 of 2 items passed, 2278 s
+   PASS  drc          3 of 3 items passed, 2470 s
+   PASS  gatesim      24 of 24 items passed, 2488 s
+   PASS  clocks       16 of 16 items passed, 2561 s
+   PASS  mutants      2 of 2 items passed, 2663 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures (``report.json``, recorded in ``runs/signoff.csv`` under ``pf_slice_eco``): 150 cells added, 5
+removed, none resized or moved, 190 nets routed again, so 155 of 20,376 instances touched (0.76%); setup
++41.6 ps, hold +8.1 ps; 23.01 mW; IR drop 0.31%; 3,979 registers; lines 99.2% and branches 97.6% covered;
+mutants 93.3% and control mutants 75.0%, over the bars of 85% and 70%.
+
+The bench of this run is the frozen bench's twelve runs, which is what the ECO's design description lists:
+the sign-off takes at most twelve runs, and the ECO's own runs (``refresh``, ``refresh_reset`` in
+``eco/tb.patch``) are not among them. So the bench passes here only show the frozen behaviour on the ECO
+design. Four mutants in the new logic survive for that reason, and stand as misses until the ECO's runs
+take part in the sign-off's bench:
+
+.. code-block:: text
+
+   survivor 6 (all): pf_lookup_tag.sv:66: u_lookup.u_tag0.lfsr_q[6] inverted
+   survivor 19 (all): pf_lookup_tag.sv:67: bit 2 of the miss count's next value stuck at 1
+   survivor 100 (control): pf_lookup_tag.sv:38: 'miss_count_q == 7'd127' stuck at 0, in u_lookup.u_tag0.refresh
+   survivor 102 (control): pf_lookup_tag.sv:67: bit 4 of the miss count's reset value stuck at 1
+
+Survivors 96, 101 and 103 are those of the frozen slice (``runs/verification.rst``).

@@ -36,3 +36,22 @@ pf_slice,setup_slack_ns,0.056074
 pf_slice,synth_cells,14547
 pf_slice,timed_endpoints,17050
 pf_slice,wire_length_um,159147
+pf_slice_eco,bench_demands_per_kcycle,4000
+pf_slice_eco,bench_latency_cycles,13
+pf_slice_eco,bench_prefetches_per_kcycle,4184
+pf_slice_eco,bench_window_end_ns,8804
+pf_slice_eco,bench_window_start_ns,3305
+pf_slice_eco,cell_area_um2,3210.34
+pf_slice_eco,core_area_um2,7389.14
+pf_slice_eco,die_area_um2,12056
+pf_slice_eco,eco_touched_pct,0.760699
+pf_slice_eco,excepted_endpoints,480
+pf_slice_eco,exceptions,8
+pf_slice_eco,hold_slack_ns,0.008087
+pf_slice_eco,max_delays_ns,1
+pf_slice_eco,period_ns,1
+pf_slice_eco,power_mw,23.0062
+pf_slice_eco,setup_slack_ns,0.041571
+pf_slice_eco,synth_cells,14672
+pf_slice_eco,timed_endpoints,17170
+pf_slice_eco,wire_length_um,160523
