@@ -114,7 +114,20 @@ signoff-top-eco: gds-top-eco | signoff-slice-eco
 	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
 own-checks-eco: views-slice-eco gds-top-eco
 	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad eco-plan-bad \
-	  check-slvt-slice-eco flat-timing-eco
+	  check-slvt-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad
+# The ECO does not edit the top, so its DEF must equal the frozen top's byte for byte. The sign-off's frozen
+# check refuses a start equal to the final layout (signoff/pending), so this comparison stands in for it.
+.PHONY: check-eco-top-unchanged check-eco-top-unchanged-bad
+ECO_TOP_DEF_UNDER_TEST ?= $(ECO_TOP_RESULTS)/6_final.def
+check-eco-top-unchanged: gds-top-eco
+	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_DEF_UNDER_TEST)
+	@echo "PASS eco_top_unchanged: the ECO top's DEF equals the frozen top's"
+check-eco-top-unchanged-bad: gds-top-eco
+	@mkdir -p $(BUILD)/checks
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(ECO_TOP_RESULTS)/6_final.def > $(BUILD)/checks/oxlip_pf_eco_moved.def
+	! cmp -s $(ECO_TOP_RESULTS)/6_final.def $(BUILD)/checks/oxlip_pf_eco_moved.def
+	if $(MAKE) --no-print-directory check-eco-top-unchanged ECO_TOP_DEF_UNDER_TEST=$(BUILD)/checks/oxlip_pf_eco_moved.def \
+	  > $(BUILD)/checks/eco_top_unchanged_bad.log 2>&1; then echo "a changed top DEF passed"; exit 1; fi
 check-slvt-slice-eco: views-slice-eco
 	$(MAKE) --no-print-directory check-slvt-slice CHECK_SLICE_DEF=$(ECO_SLICE_RESULTS)/6_final.def
 flat-timing-eco: views-slice-eco gds-top-eco

@@ -227,3 +227,16 @@ take part in the sign-off's bench:
    survivor 102 (control): pf_lookup_tag.sv:67: bit 4 of the miss count's reset value stuck at 1
 
 Survivors 96, 101 and 103 are those of the frozen slice (``runs/verification.rst``).
+
+The top with the ECO slice
+--------------------------
+
+``make gds-top-eco`` merged the frozen top's DEF (a second build of the frozen top, byte for byte the
+signed-off one, ``runs/build_repeat.rst``) with the ECO slice's GDS. A partial run of
+``signoff/oxlip_pf_eco.toml`` (``--only frozen,slack,electrical,clocks,power,ir,routing,placement,macros``)
+passed placement, macros, power, electrical, slack, routing, IR and clocks with the ECO slice's views.
+Its frozen check stopped with ``frozen.start is the final layout itself``: the ECO does not edit the top,
+so the ECO top's DEF equals the frozen start, and the check refuses that. The item stands in
+``signoff/pending`` with a reason that starts with ``tool:``, and ``make check-eco-top-unchanged`` compares
+the two DEFs byte for byte in its place (a copy with the die moved by one unit fails it). The ECO top has
+not been run whole.

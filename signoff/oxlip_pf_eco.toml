@@ -10,7 +10,7 @@ eco = "build/eco"
 
 [files]
 synth = "build/synth/oxlip_pf/oxlip_pf.v"
-def = "$layout/6_final.def"
+def = "$eco/pnr/oxlip_pf/6_final.def"
 gds = "$eco/pnr/oxlip_pf/6_final.gds"
 
 # The ECO stays inside the slice, so the top keeps its frozen netlist, places, pins and outline.
