@@ -1,5 +1,5 @@
 Slice ECO: stale-map refresh in the frozen routed slice
-======================================================
+=======================================================
 
 The stale-map refresh of the ECO RTL patch (commit ``07ae657``) was built into the frozen slice's routed
 database by script, without a new placement or route of the slice. The frozen layout was the routed slice in
