@@ -167,3 +167,243 @@ By the run logs of the top's mutant check, whose first pass runs the twelve runs
 take 18.1 s together on one thread each, against 16.5 s on the bench of ``3023eb5`` (the slice's check),
 both on a loaded machine. ``bank_alternate`` grew most, from 0.7 to 1.6 s for its 64 bursts, then
 ``strides`` (0.7 to 1.3 s) and ``core_reset`` (1.5 to 1.9 s, 53 more core resets).
+
+Stale-map refresh ECO
+---------------------
+
+The ECO's model and bench changes are patches that ``make eco-tree`` applies to a copy of the frozen
+sources after the RTL patch, so the frozen bench, model and test inputs stay as they are. With
+``CTRL[7]`` clear the patched model gives the frozen outputs: ``python3 -m model check`` passes on the
+committed cases in the patched copy. Its selftest gains 34 checks of the refresh rule (the shift
+register's first bits 1, 0, 0, 0, 1, 1, 1, 0 and its period of 255, the count's wrap, hits that do not
+count, refresh misses on an empty set and on a set with way 1 invalid, a refresh against the age order
+and the core reset). The model also writes ``refresh_rule.hex``, 2,000 single tag lookups from random
+rows, counts and shift registers, against which the bench checks its own refresh rule.
+
+The bench gains two runs, ``refresh`` and ``refresh_reset``. With the bit clear, the frozen twelve runs
+are the test of the ECO design.
+
+How a victim shows at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has no port or register that names a victim, so the runs shape their traffic until every victim
+shows in the prefetches. We did not probe the tag lookup inside the slice, because the sign-off's bench
+may not reach inside the design and the netlists of the gate-level runs have no such names.
+
+* Each bank is fed from one lane (slices l and l + 4 on lane l), so its lookups run in the order the bench
+  planned them and the miss count and shift register are known at every miss.
+* A set holds up to three zones. A zone is visited by two demands at offsets t and t + 1, and t rises by
+  two per visit. The second demand always hits. The first hits exactly when the zone is still resident,
+  and a hit then always gives a candidate, because the last visit left t - 2 and t - 1 accessed.
+* After a miss in a set that held a valid way, the next visit of that set goes to a zone that was resident
+  before the miss, so its hit or miss shows which way the miss took.
+* The misses that find the count at 126, 127 and 0 are placed in full sets whose older way is not way r,
+  so a refresh one miss early or late, or a missing one, takes the other way.
+
+The bench's replay follows the miss count and shift register of each bank, and the end of each run
+compares every prefetch line and every slice's ``LOOKUPS`` and ``HITS`` with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - checks
+   * - ``refresh``
+     - The bench's refresh rule against the model's 2,000 vectors. Then every victim of all 16 banks
+       through three refreshes each, with ``CTRL[7]`` set: the first refresh on an empty set (way 0 with
+       r = 1), the second on a set with way 1 invalid (way 1 with r = 0), the third on the first's set
+       against the age order. Hits come between misses, one visit in four where a set allows it. Then
+       ``CTRL[7]`` is cleared and set again on every slice while lookups run (below). Last, a ``STATUS``
+       read of slice 0 meets its core edge ten cycles into a burst of 16 demands to bank 1, and the bank 1
+       field must be the demands written less the lookups started, within one.
+   * - ``refresh_reset``
+     - A ring reset alone after half of three refreshes' traffic per bank, with a ``CTRL`` read sent on the
+       first ring edge after the release. ``CTRL`` reads ``0x81`` on every slice afterwards, every bank has
+       a refresh miss before the reset and after it, and refresh takes both ways on full sets in every
+       bank. Then a core reset alone a few cycles after the lanes empty, with lookups still in the slices.
+       One visit per bank waits at the lanes through the reset and is offered in the first cycle after it,
+       and a ``CTRL`` read goes out on the first ring edge after the release. ``CTRL`` reads ``0x1``, the
+       first 128 misses of each bank take no refresh, and after ``CTRL[7]`` is set the 256th miss is the
+       refresh, with r = 1, on a full set. The prefetches of the epoch cut by the reset must come from its
+       own lookups.
+
+``CTRL[7]`` written while lookups run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core edge of a ring write is not seen at the ports. Each slice is first measured: a ``LOOKUPS`` read
+while the slice starts one lookup a cycle shows among the demands' handshake cycles where the read met its
+core edge. A write sent at the same phase of the ring clock meets its core edge the same number of cycles
+after the send, since both clocks keep their phase. Each bank of the slice is then brought to a miss count
+of 127, the write is sent, and the bank's next miss is placed at a chosen position from the edge, counted
+in handshake cycles of demands to idle banks. The visit after it shows whether it refreshed.
+
+By the pipeline table, a demand to an idle bank starts its L1 a fixed number of cycles after its handshake,
+so the interface specification's bounds (new value from an L1 three cycles after the edge, old value for a
+lookup already past L4) fall near +2 and -4 in this frame, each within a cycle. The run requires the old
+value at -8 and before and the new one from +5, and accepts either between. Each slice's bit is cleared once
+and set once, so 32 misses were placed. In both copies of the configurations (below) they took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position from the edge
+     - required
+     - misses that took the old value
+     - misses that took the new value
+   * - -40 to -9
+     - old
+     - 8
+     - 0
+   * - -6 to 0
+     - either
+     - 10
+     - 0
+   * - +1 to +4
+     - either
+     - 0
+     - 6
+   * - +6 to +12
+     - new
+     - 0
+     - 8
+
+The ECO slice takes the new value from position +1 on.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+The ECO design descriptions list the frozen twelve runs, and a bench may have twelve. The frozen twelve
+went through the ECO sign-off configurations as they stand. The two refresh runs went through copies of
+those configurations whose design descriptions list the two refresh runs and the frozen runs without
+``peak`` and ``throttle``, which both copies keep as an extra bench for coverage and mutants. The copies
+are not committed. The slice's copy ran the patches of ``87a8c95``, the other three rows those of
+``740fe17``, which lacks only the ``STATUS`` read of ``refresh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - level
+     - runs
+     - bench check
+     - folder
+   * - ``pf_slice``
+     - the frozen twelve
+     - passed
+     - ``build/signoff/eco-tb-pf_slice``
+   * - ``oxlip_pf``
+     - the frozen twelve
+     - passed
+     - ``build/signoff/eco-tb-oxlip_pf``
+   * - ``pf_slice``
+     - the two refresh runs and ten frozen
+     - passed
+     - ``build/signoff/eco-tb-runs-pf_slice``
+   * - ``oxlip_pf``
+     - the two refresh runs and ten frozen
+     - passed
+     - ``build/signoff/eco-tb-runs-oxlip_pf``
+
+In the slice's copy ``refresh`` took 1.2 s and ``refresh_reset`` 1.5 s, and the twelve runs 14.5 s
+together, against a budget of 40 s for all of them. On a more loaded machine the same twelve took 30.7 s. ``refresh`` replays 27,904
+lookups with 66 refresh misses, 48 in the first three refreshes of the banks and 18 around the ``CTRL[7]``
+writes. ``refresh_reset`` replays 16,414 lookups with 48 refresh misses before its core reset and 11,268
+with 16 after it.
+
+Both refresh runs failed on the frozen RTL, whose ``CTRL[7]`` does nothing (``refresh`` on a miss 16 cycles
+before the write's edge that took no refresh with the bit set, ``refresh_reset`` on prefetches that no
+lookup explains). A copy of the vectors with one way changed, and a missing vector file, each failed
+``refresh``. A model with a wrong feedback tap, or with the refresh one miss early, failed its selftest.
+
+Mutants of the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's mutant check ran on its copy of the configuration (``build/eco-tb/pf_slice_eco_tb.toml``), with
+the draw that the check makes by itself and with the draw of ``--seed 2``:
+
+.. code-block:: sh
+
+   signoff run build/eco-tb/pf_slice_eco_tb.toml --only mutants -j 4 --out build/signoff/eco-mutants-pf_slice
+   signoff run build/eco-tb/pf_slice_eco_tb.toml --only mutants -j 4 --seed 2 \
+     --out build/signoff/eco-mutants-seed2-pf_slice
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 18 22 18
+
+   * - draw
+     - bench
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+     - check time
+   * - own
+     - ``740fe17``
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+     - 96, 101, 103
+     - 1,016 s
+   * - seed 2
+     - ``740fe17``
+     - 90% (27 of 30)
+     - 100% (20 of 20)
+     - 16, 17, 29
+     - 964 s
+   * - own
+     - ``87a8c95``
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+     - 96, 101, 103
+     - 1,066 s
+   * - seed 2
+     - ``87a8c95``
+     - 93.3% (28 of 30)
+     - 100% (20 of 20)
+     - 17, 29
+     - 871 s
+
+The folders hold the runs on ``87a8c95``.
+
+The own draw put four mutants into the refresh logic, all caught: bit 6 of bank 0's shift register
+inverted (6), a bit of its miss count stuck in the count (19) and in its reset value (102), and the compare
+of the count with 127 stuck at 0 (100). Its survivors are the three that the frozen slice's record keeps as
+96, 101 and 100: the pick's prefix count missing +9 with -9 (96) and +12 with -12 (103), which never
+qualify in one lookup, and the ring side raising a held request while it sees the core reset (101), which
+only a master that breaks the one-access rule reaches. They are kept for those reasons. We read 103's array
+index as the pair +12, -12 in the element order that makes 96 the pair +9, -9. The other order gives a
+count over +9 to -12, and a scratch copy of the RTL with that mutation failed the frozen ``strides`` run.
+
+The draw of seed 2 holds no mutant of the refresh logic. Of its survivors on ``740fe17``:
+
+* 16, bit 19 of the ring node's read data stuck at 0, passed because no run read a register with bit 19
+  set. The ``STATUS`` read during a burst (``87a8c95``) reads bank 1's count at 10. A scratch copy of the
+  RTL with that bit cleared failed ``refresh`` there, and the check's run on ``87a8c95`` caught 16 with it.
+* 17, bit 1 of the slice's ``dmd_first`` register inverted, starts the grant order of a cycle two lanes
+  from the head, so some pairs of same-cycle demands swap. The order shows only when two lanes send one
+  zone in the same cycle with a history that the order changes. Every run keeps a set on one lane, and the bench cannot tell the
+  head lane from the ports, because the interface specification does not say where the head goes when no
+  other lane has a demand waiting. It is kept.
+* 29, the raise of a held request no longer waiting for the previous acknowledge to fall, needs an access
+  held at the node while that acknowledge is still high. Under the master rule the next access arrives a
+  whole ring trip after the answer left the node, and after a ring reset the node waits seven ring cycles.
+  It is kept.
+
+Open items
+~~~~~~~~~~
+
+* The ECO design descriptions keep the frozen twelve runs, so the two refresh runs are in no committed
+  configuration yet, and the ECO sign-off's bench, gate-level, coverage and mutant checks do not run them.
+  They fit if both descriptions list ``refresh``, ``refresh_reset`` and the frozen runs without ``peak``
+  and ``throttle``, and both ECO configurations name ``peak`` and ``throttle`` as an extra bench, as the
+  copies do.
+* Not run on the ECO design: coverage, the gate-level check with the refresh runs and the top's mutants.
+* The ``CTRL`` read sent on the first ring edge after the ring reset's release was lost in every run, which
+  the interface specification allows for a flit before the fourth edge, so its answer was never compared.
+  The read four ring cycles later was.
+* The window positions rest on the pipeline table, which fixes when a demand to an idle bank starts its
+  lookup. No view inside the slice confirms the frame.
+* The way that a zone takes in an empty set is seen only at a later refresh of that set. Each bank's third
+  refresh is placed on the set of its first for this reason, so every bank checks it once.
+* The refresh runs make their own traffic and expected results with the bench's reference. The model's rule
+  reaches the bench through the 2,000 single-lookup vectors, not through a case of whole traffic.
