@@ -36,6 +36,13 @@ def main():
                 added.append(path)
     bench["data"] += sorted(added)
 
+    # RUN LIST
+    # The sign-off takes at most twelve runs, so the ECO's two runs take the places of peak and throttle,
+    # which the ECO configurations run as an extra bench for coverage and mutants.
+    ECO_RUNS = ["+test=refresh", "+test=refresh_reset"]
+    moved_out = ["+test=peak", "+test=throttle"]
+    bench["plusargs"] = ECO_RUNS + [run for run in bench["plusargs"] if run not in moved_out]
+
     missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]
                if not os.path.isfile(path)]
     if missing:

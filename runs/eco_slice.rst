@@ -240,3 +240,14 @@ so the ECO top's DEF equals the frozen start, and the check refuses that. The it
 ``signoff/pending`` with a reason that starts with ``tool:``, and ``make check-eco-top-unchanged`` compares
 the two DEFs byte for byte in its place (a copy with the die moved by one unit fails it). The ECO top has
 not been run whole.
+
+The ECO's own runs in the sign-off's bench
+------------------------------------------
+
+After the whole run, the ECO's design descriptions list the ECO's runs ``refresh`` and ``refresh_reset``
+in place of ``peak`` and ``throttle``, which both ECO configurations keep as an extra bench for coverage and
+mutants (``eco/eco_design.py``, ``signoff/*_eco.toml``). With that list, the bench check of the ECO slice
+passed all twelve runs (``--only lock,design,bench``, ``build/signoff/eco-bench-final``). In a copy of the
+configuration with the same list, the mutant run killed the four survivors above, leaving 96, 101 and 103
+of the frozen record (``runs/verification.rst``). The whole run above was made with the earlier list, so
+the ECO slice's whole run has to be repeated with this one.

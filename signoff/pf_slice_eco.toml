@@ -74,3 +74,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Peak and throttle leave the bench's twelve runs to make room for the ECO's runs, and stay in coverage and
+# mutants as an extra bench.
+[[extra_bench]]
+top = "oxlip_pf_tb"
+files = ["build/eco/tree/rtl/cand_steer.sv", "build/eco/tree/rtl/chan_port.sv", "build/eco/tree/rtl/dmd_ingress.sv", "build/eco/tree/rtl/oxlip_pf.sv", "build/eco/tree/rtl/ring_head.sv", "build/eco/tree/tb/models/ICGx1_ASAP7_75t_R.sv", "build/eco/tree/tb/models/fakeram7_128x64.sv", "build/eco/tree/tb/models/fakeram_256x128.sv", "build/eco/tree/tb/pf_tb_ref.sv", "build/eco/tree/tb/oxlip_pf_tb.sv"]
+plusargs = ["+test=peak", "+test=throttle"]
+timescale = "1ns/1ps"
