@@ -32,3 +32,17 @@ scan-sim-slice-eco:
 scan-sim-slice-eco-bad:
 	@test -s $(ECO_SLICE_RESULTS)/6_final.v || { echo "no ECO slice netlist; run make eco-slice"; exit 1; }
 	$(MAKE) --no-print-directory scan-sim-slice-bad $(ECO_SCAN_SIM)
+
+# The top's flush of all 27 chains, run on the top's netlist (the ECO does not edit it) with the ECO slice's
+# netlist under its eight slices and the slice chains' lengths from the ECO's stitching report, and its bad
+# case with one link of the top's own chains cut.
+ECO_SCAN_SIM_TOP = SCAN_SIM_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v SCAN_SIM_CHAINS=$(ECO_SLICE_REPORTS)/scan_chains.rpt \
+  SCAN_SIM_TOP_DIR=$(BUILD)/eco/scan_sim_top
+
+.PHONY: scan-sim-top-eco scan-sim-top-eco-bad
+scan-sim-top-eco: gds-top-eco
+	@test -s $(ECO_SLICE_RESULTS)/6_final.v || { echo "no ECO slice netlist; run make eco-slice"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim-top $(ECO_SCAN_SIM_TOP)
+scan-sim-top-eco-bad: gds-top-eco
+	@test -s $(ECO_SLICE_RESULTS)/6_final.v || { echo "no ECO slice netlist; run make eco-slice"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim-top-bad $(ECO_SCAN_SIM_TOP)
