@@ -113,7 +113,7 @@ signoff-slice-eco: views-slice-eco
 signoff-top-eco: gds-top-eco | signoff-slice-eco
 	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
 own-checks-eco: views-slice-eco gds-top-eco
-	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad eco-plan-bad \
+	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad scan-sim-top-eco scan-sim-top-eco-bad eco-plan-bad \
 	  check-slvt-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad
 # The ECO does not edit the top, so its DEF must equal the frozen top's byte for byte. The sign-off's frozen
 # check refuses a start equal to the final layout (signoff/pending), so this comparison stands in for it.
