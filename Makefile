@@ -114,7 +114,7 @@ signoff-top-eco: gds-top-eco | signoff-slice-eco
 	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
 own-checks-eco: views-slice-eco gds-top-eco
 	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad scan-sim-top-eco scan-sim-top-eco-bad eco-plan-bad \
-	  check-slvt-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad
+	  check-slvt-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad eco-clear-equiv eco-clear-equiv-bad
 # The ECO does not edit the top, so its DEF must equal the frozen top's byte for byte. The sign-off's frozen
 # check refuses a start equal to the final layout (signoff/pending), so this comparison stands in for it.
 .PHONY: check-eco-top-unchanged check-eco-top-unchanged-bad
@@ -147,7 +147,8 @@ check-slvt-placed: $(SLICE_RESULTS)/3_place.def
 
 # Groups separated by | run side by side; the steps of a group run in order.
 CI_STEPS ?= mutants | coverage | test-top | test-slice | model four-state synth-slice eqcheck-slice place-slice \
-  check-floorplan-slice check-floorplan-bad check-slvt-placed early-slice | synth-top early-top
+  check-floorplan-slice check-floorplan-bad check-slvt-placed early-slice | synth-top early-top | eco-tree-bad \
+  eco-clear-equiv eco-clear-equiv-bad
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(subst |,'|',$(CI_STEPS))
