@@ -225,9 +225,14 @@ as each row gives. The runs that cover them are those of the ECO's bench and lay
      - Nothing proves that the ECO slice with ``refresh_en = 0`` equals the frozen slice. Only
        equivalence with the patched RTL is proved.
      - low
-     - Kept as a weakness. The frozen bench runs unchanged on the ECO design with the bit clear,
-       which is simulation, not a proof.
-     - Frozen bench on the ECO design.
+     - Fixed by a proof: a copy of the patched RTL in which the one line ``assign refresh_en =
+       spare_q;`` is tied low (the recipe fails unless it finds that line exactly once) is synthesized
+       with the frozen slice's script and proved equal to the frozen RTL by the equivalence checker.
+       Since only that line differs, the ECO slice equals the frozen one in every cycle with
+       ``CTRL[7]`` clear. The same proof on the ECO netlist itself, which can refresh, must fail, and
+       does (the tag SRAMs' write data differ; the miss counters have no partner).
+     - ``make eco-clear-equiv`` (EQUIVALENT, exit 0) and ``make eco-clear-equiv-bad`` (NOT-EQUIVALENT),
+       both in CI and in ``make signoff``'s ECO checks; the frozen bench on the ECO design.
 
 The reviewer also found sound: same-bank L1 cycles at least two apart, so no decision depends on a
 compare in its own cycle; no state shared between banks; the count's wrap; the polynomial's period
