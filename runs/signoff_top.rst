@@ -243,5 +243,12 @@ floorplan and pin order of the placed and routed top, and the bump feed points a
 straps. Each bad case failed as it must.
 
 The IR drop rose from the 0.51% of the partial run on the previous final layout to 1.56%, with the same
-grid and bump plan and the same slice power. We have not traced the cause. The drop stays under the top's
-2%, and with the slice's own 0.31% under the specification's 3% per rail.
+grid and bump plan. The cause is the load, not the grid: the sign-off command counts a hardened slice with
+the power of its own run only where it finds that run's report when its power check starts. The partial
+run of the ECO top on this same layout (``--only`` with placement, macros, power, IR, slack, electrical,
+routing and clocks) started before the ECO slice's report was written; its power check noted that the
+slices' power was only what Liberty states, gave 14.8 mW for the whole top, and its drop was 0.50% VDD /
+0.40% VSS at clock buffers of the strip. The whole run counts each slice with its 22.95 mW (198.4 mW in
+all), and its worst drop sits inside slice 5. The 0.51% of the earlier partial run is the first kind of
+figure. The drop stays under the top's 2%, and with the slice's own 0.31% under the specification's 3% per
+rail.
