@@ -281,6 +281,10 @@ eco-slice: synth-slice-eco
 
 STAMP_FILES_eco-frozen-slice = $(addprefix $(SLICE_RESULTS)/6_final,.odb .def .v)
 STAMP_FILES_eco-plan = $(ECO_SYNTH_DIR)/pf_slice/pf_slice.v scripts/eco_patch.py
+# Both stamps read files that other stages write, so those stages run first: the frozen slice's layout, and
+# the ECO netlist, which a second make call synthesizes once the ECO tree and its design description exist.
+$(call content_stamp,eco-frozen-slice): $(SLICE_RESULTS)/6_final.def
+$(call content_stamp,eco-plan): synth-slice-eco
 $(ECO_SLICE_RESULTS)/plan.txt: $(call content_stamp,eco-frozen-slice) $(call content_stamp,eco-plan)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --frozen $(SLICE_RESULTS)/6_final.v --frozen-def $(SLICE_RESULTS)/6_final.def \
