@@ -131,7 +131,9 @@ Run records
 ``runs/signoff_slice.rst`` and ``runs/signoff_top.rst`` hold the sign-off runs and their report lines,
 ``runs/signoff.csv`` the recorded figures, ``runs/build_repeat.rst`` the repeated builds,
 ``runs/cell_account_top.rst`` the top's cells by kind, ``runs/clock_top.rst`` the clock trunk attempts,
-``runs/eco_slice.rst`` the ECO on the slice, and ``runs/runs.csv`` the table of every layout run.
+``runs/eco_slice.rst`` the ECO on the slice, ``runs/signoff_fresh_clone.rst`` the ``make signoff`` of
+a fresh clone that judged the frozen levels and the ``make signoff-eco`` that judged the ECO's, and ``runs/runs.csv`` the table of every
+layout run.
 
 Flat timing
 ===========
@@ -291,6 +293,101 @@ above. Shift mode holds its paths at 10 ns and leaves several nanoseconds on eac
 
 Every crossing keeps at least 133 ps of setup and 41 ps of hold, more than the 50 ps by which the
 sign-off's clocks check lets a level's port registers spread around their mean arrival.
+
+With the ECO slice
+------------------
+
+``make flat-timing-eco`` runs the same four sessions with the ECO slice's netlist and SPEF under all
+eight instances and the top's own files unchanged. In the ``make signoff-eco`` run of ``3e935f3`` on a
+fresh clone (``runs/signoff_fresh_clone.rst``) every session passed, with no endpoint unconstrained or
+unannotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode, corner
+     - setup, top (ps)
+     - setup, slices (ps)
+     - hold, top (ps)
+     - hold, slices (ps)
+   * - func, slow
+     - +3.2
+     - +37.1
+     - +28.5
+     - +36.2
+   * - func, fast
+     - +224.7
+     - +389.8
+     - +7.9
+     - +10.5
+   * - shift, slow
+     - +191.8
+     - +294.8
+     - +28.5
+     - +36.2
+   * - shift, fast
+     - +591.8
+     - +666.1
+     - +7.9
+     - +10.5
+
+The port budgets that each context leaves with the ECO slice, from the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - context
+     - in, setup SS (ps)
+     - in, hold FF (ps)
+     - out, setup SS (ps)
+     - out, hold FF (ps)
+   * - ``u_slice0``
+     - +242.3
+     - +79.4
+     - +133.2
+     - +95.2
+   * - ``u_slice1``
+     - +205.3
+     - +69.4
+     - +314.2
+     - +41.0
+   * - ``u_slice2``
+     - +243.9
+     - +57.4
+     - +225.8
+     - +44.1
+   * - ``u_slice3``
+     - +138.7
+     - +59.3
+     - +235.1
+     - +65.1
+   * - ``u_slice4``
+     - +239.1
+     - +59.5
+     - +213.9
+     - +122.5
+   * - ``u_slice5``
+     - +236.4
+     - +129.9
+     - +221.0
+     - +87.7
+   * - ``u_slice6``
+     - +190.2
+     - +116.4
+     - +203.9
+     - +78.6
+   * - ``u_slice7``
+     - +175.7
+     - +114.2
+     - +133.6
+     - +133.4
+
+Against the frozen table above, no figure moves by more than 2.1 ps (``u_slice4``, in, setup, +2.1 ps),
+and the largest loss is 1.9 ps (``u_slice3``, in, hold). The slices' own worst setup falls from +47.9 to
++37.1 ps: in every context its path is now the ECO's, from the bank 1 tag SRAM to
+``u_lookup.u_tag1.miss_count_q[1]`` (``paths.rpt`` of the run).
 
 Scan
 ====

@@ -251,3 +251,11 @@ passed all twelve runs (``--only lock,design,bench``, ``build/signoff/eco-bench-
 configuration with the same list, the mutant run killed the four survivors above, leaving 96, 101 and 103
 of the frozen record (``runs/verification.rst``). The whole run above was made with the earlier list, so
 the ECO slice's whole run has to be repeated with this one.
+
+Whole runs of both ECO levels in make signoff-eco
+-------------------------------------------------
+
+Both ECO levels were then judged whole from a fresh clone, with the ECO's own runs in the bench, in
+``make signoff-eco`` at ``3e935f3`` (``runs/signoff_fresh_clone.rst``): the ECO slice gave ``SIGNOFF PASS``
+(29 checks, the same recorded figures as above, touched share 0.7607%), and the ECO top passed 29 checks
+with ``frozen`` open on the sign-off command's fault, ``SIGNOFF OPEN``.

@@ -28,3 +28,7 @@ top routing without crosstalk buffering (runs/cell_account_top.rst),2026-12-21,o
 slice whole sign-off in make signoff (runs/signoff_slice.rst),2026-12-21,pf_slice,SIGNOFF PASS,0.0561,0,0.0074,,0,3189,1ace960
 top whole sign-off in make signoff (runs/signoff_top.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0183,0,0.0091,,0,6976,1ace960
 top clock trunk attempt 3 (branch clock-plan; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0397,0,0.0058,,0,,1c8f38e
+slice whole sign-off from a fresh clone (runs/signoff_fresh_clone.rst),2026-12-21,pf_slice,SIGNOFF PASS,0.0561,0,0.0074,,0,3189,41fd623
+top whole sign-off from a fresh clone (runs/signoff_fresh_clone.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0183,0,0.0091,,0,6976,41fd623
+ECO slice whole sign-off in make signoff-eco (runs/signoff_fresh_clone.rst),2026-12-21,pf_slice_eco,SIGNOFF PASS,0.0416,0,0.0081,,0,3210,3e935f3
+ECO top whole sign-off in make signoff-eco (runs/signoff_fresh_clone.rst),2026-12-21,oxlip_pf_eco,SIGNOFF OPEN (frozen: tool),0.0183,0,0.0091,,0,6976,3e935f3

@@ -392,12 +392,12 @@ The draw of seed 2 holds no mutant of the refresh logic. Of its survivors on ``7
 Open items
 ~~~~~~~~~~
 
-* The ECO design descriptions keep the frozen twelve runs, so the two refresh runs are in no committed
-  configuration yet, and the ECO sign-off's bench, gate-level, coverage and mutant checks do not run them.
-  They fit if both descriptions list ``refresh``, ``refresh_reset`` and the frozen runs without ``peak``
-  and ``throttle``, and both ECO configurations name ``peak`` and ``throttle`` as an extra bench, as the
-  copies do.
-* Not run on the ECO design: coverage, the gate-level check with the refresh runs and the top's mutants.
+* Closed since: both ECO design descriptions list ``refresh`` and ``refresh_reset`` in place of ``peak`` and
+  ``throttle``, which both ECO configurations keep as an extra bench (``43580ae``). The whole runs of
+  ``make signoff-eco`` at ``3e935f3`` (``runs/signoff_fresh_clone.rst``) then ran the bench, gate-level
+  simulation, coverage and mutants with them on both ECO levels: ECO slice lines 99.6%, branches 99.2%,
+  mutants 100% and control 85% (survivors 96, 101, 103); ECO top lines 99.8%, branches 99.5%, mutants 100%
+  and control 100% (96.7% and 100% by its own bench alone).
 * The ``CTRL`` read sent on the first ring edge after the ring reset's release was lost in every run, which
   the interface specification allows for a flit before the fourth edge, so its answer was never compared.
   The read four ring cycles later was.
