@@ -329,6 +329,16 @@ ECO_SLICE_VIEW_RUN = $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sli
 views-slice-eco: $(call SLICE_VIEW_FILES,$(ECO_SLICE_VIEWS))
 $(eval $(call slice_view_rules,$(ECO_SLICE_VIEWS),$(ECO_SLICE_RESULTS),$$(ECO_SLICE_VIEW_RUN)))
 
+# The routed ECO slice, drawn as the placed slice is, with its keep-outs shown: the ECO's cells sit in the two
+# beside the tag SRAMs.
+.PHONY: picture-slice-eco
+picture-slice-eco: $(ECO_PNR_DIR)/pf_slice_eco_routed.png
+$(ECO_PNR_DIR)/pf_slice_eco_routed.png: $(ECO_SLICE_RESULTS)/6_final.def flow/scripts/picture.tcl
+	LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_routed.png=_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
 # TOP GDS WITH THE ECO SLICE
 # The frozen top's DEF is merged again with the ECO slice's GDS; the top itself is not edited.
 ECO_TOP_RESULTS := $(ECO_PNR_DIR)/oxlip_pf

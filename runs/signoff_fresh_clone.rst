@@ -165,3 +165,11 @@ Hand-off views
 
 ``make handoff`` then filled ``build/handoff/frozen`` and ``build/handoff/eco`` with the 17 files of each and
 their ``SHA256SUMS``.
+
+Picture
+-------
+
+``runs/pf_slice_eco_routed.png`` is the routed ECO slice of this build, drawn by ``make picture-slice-eco``
+(``flow/scripts/picture.tcl`` with the keep-out regions shown) and scaled to 480 pixels with ImageMagick.
+At this scale it looks like the frozen slice's ``runs/pf_slice_routed.png``: the ECO's 150 cells sit in the
+two keep-outs beside the tag SRAMs at the foot of the slice, and no other cell moved.
