@@ -173,3 +173,24 @@ Picture
 (``flow/scripts/picture.tcl`` with the keep-out regions shown) and scaled to 480 pixels with ImageMagick.
 At this scale it looks like the frozen slice's ``runs/pf_slice_routed.png``: the ECO's 150 cells sit in the
 two keep-outs beside the tag SRAMs at the foot of the slice, and no other cell moved.
+
+Release runs
+------------
+
+After the ECO top's run, each level was run once more with the release bars, one at a time, in the same
+build folder:
+
+.. code-block:: sh
+
+   signoff run signoff/<level>.toml --release -j 12 --out build/signoff/release-<level>
+
+.. code-block:: text
+
+   SIGNOFF PASS pf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults      (1,516 s)
+   SIGNOFF PASS pf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (1,521 s)
+
+In both, the record check compared every recorded figure with ``runs/signoff.csv`` and passed (21 and 20
+figures), and the mutants were counted by the level's own bench alone: the ECO slice 100% and 85%, with
+survivors 96, 101 and 103, the frozen slice 100% and 85%, with 96, 100 and 101. The release run of
+``oxlip_pf`` followed; ``oxlip_pf_eco`` was not run with ``--release``, since its open ``frozen`` item
+fails a release.
