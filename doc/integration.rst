@@ -112,7 +112,9 @@ hold their own drop to 1%. Each slice draws 22.9 mW at TT on the workload, an es
 run that rests on the typical-only SRAM views, so the eight draw 183.6 mW of the block's 198.4 mW. The
 slice's own drop is 0.31% in its run, and the top's 1.56% on ``VDD`` and 1.48% on ``VSS`` in its run, so
 the two levels add up to under 1.9% against the specification's 3% per rail (both runs of ``make
-signoff`` of ``1ace960``). A chip with another bump plan must run the top's IR check again with its own
+signoff`` of ``1ace960``). With the ECO slice (``make signoff-eco`` of ``3e935f3``), each slice draws 23.01
+mW and the block 198.9 mW; the ECO slice's own drop is 0.31% and the top's 1.56% on ``VDD`` and 1.48% on
+``VSS``, as before. A chip with another bump plan must run the top's IR check again with its own
 feed points. Signals use M1 to M7, and M8 and M9 carry only power.
 
 Clock insertion
@@ -123,7 +125,10 @@ at the slow corner on average (the top's sign-off run), and each slice's registe
 arrival plus the slice's own 265 ps (slow) or 139 ps (fast). The top's tree delays the slices' clock pins
 so that their registers sit just after the top's mean. The port budgets count from the mean arrival at
 each level's port registers, and those lie within 20.7 ps of it at the top and 11.7 ps in the slice, so
-the chip's clock tree may treat the block as one sink with that insertion delay.
+the chip's clock tree may treat the block as one sink with that insertion delay. The ECO adds two
+leaf buffers to the slice's tree, each a twin of the nearest leaf buffer fed from that buffer's input, for
+its new registers; the slice's mean insertion delay and its port registers' spread did not change in the
+ECO's finish report (``runs/eco_slice.rst``).
 
 Run records
 ===========
