@@ -192,5 +192,12 @@ build folder:
 In both, the record check compared every recorded figure with ``runs/signoff.csv`` and passed (21 and 20
 figures), and the mutants were counted by the level's own bench alone: the ECO slice 100% and 85%, with
 survivors 96, 101 and 103, the frozen slice 100% and 85%, with 96, 100 and 101. The release run of
-``oxlip_pf`` followed; ``oxlip_pf_eco`` was not run with ``--release``, since its open ``frozen`` item
-fails a release.
+``oxlip_pf`` followed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4443 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS oxlip_pf: 30 passed; not applicable: frozen, antenna, rebuilt, faults          (4,902 s)
+
+``oxlip_pf_eco`` was not run with ``--release``, since its open ``frozen`` item fails a release.
