@@ -29,9 +29,14 @@ proc eco_clock_tree { route_args } {
 
 # SETUP AND HOLD
 # The sign-off's timing read the first ECO's result 8.6 ps worse than this extraction did (+1.0 against
-# -8.6 ps at the slow corner), so setup is repaired with 20 ps in hand.
+# -8.6 ps at the slow corner), so setup is repaired with 20 ps in hand. Hold is repaired to TOP_ECO_HOLD_MARGIN,
+# or to 5 ps where the configuration gives none.
 proc eco_timing_repair { route_args } {
-  repair_routed_timing -rounds 6 -setup_margin 20 -hold_margin 5 -route_args $route_args \
+  set hold_margin 5
+  if { [info exists ::env(TOP_ECO_HOLD_MARGIN)] } {
+    set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  }
+  repair_routed_timing -rounds 6 -setup_margin 20 -hold_margin $hold_margin -route_args $route_args \
     -extract_args $::eco_extract_args
 }
 
