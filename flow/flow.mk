@@ -36,7 +36,10 @@ $(eval $(call level_dirs,TOP,oxlip_pf))
 
 SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
+# The top's core clock runs on the tree builder's own tree (stock) or on the planned trunk (trunk).
+TOP_CLOCK_TREE ?= stock
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
+  TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
   SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: floorplan place floorplan-slice place-slice floorplan-top place-top check-floorplan
@@ -183,12 +186,22 @@ route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_RESULTS)/6_final.def
 gds-top: $(TOP_RESULTS)/6_final.gds $(PNR_DIR)/oxlip_pf_routed.png
 
+# The choice of the core clock's tree (TOP_CLOCK_TREE) is kept in a file of its own, so that the tree stage
+# redoes when it changes on the command line.
+$(BUILD)/stamps/top-clock-tree.value: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_CLOCK_TREE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 STAMP_FILES_top-cts = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) flow/scripts/top_cts_prepare.tcl \
-  flow/scripts/top_cts_done.tcl flow/scripts/top_clock_report.tcl flow/scripts/clock_report.tcl
+  flow/scripts/top_cts_done.tcl flow/scripts/top_clock_report.tcl flow/scripts/clock_report.tcl \
+  flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_balance.tcl $(BUILD)/stamps/top-clock-tree.value
+$(call content_stamp,top-cts): $(BUILD)/stamps/top-clock-tree.value
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def $(call content_stamp,top-cts)
 	$(TOP_FLOW) do-cts
 
-STAMP_FILES_top-grt = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_grt_done.tcl
+STAMP_FILES_top-grt = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_grt_prepare.tcl tools/top_route_parts.tcl \
+  flow/scripts/top_grt_done.tcl flow/scripts/top_clock_balance.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top-grt)
 	$(TOP_FLOW) do-5_1_grt
 
@@ -202,6 +215,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp
 .PHONY: eco-top
 eco-top: $(TOP_RESULTS)/5_route.odb
 STAMP_FILES_top-eco = tools/pnr.mk flow/oxlip_pf/config.mk $(TOP_SDC) $(TOP_SDC_PARTS) flow/scripts/top_route_eco.tcl \
+  flow/scripts/top_clock_balance.tcl \
   tools/top_timing_eco.tcl
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content_stamp,top-eco)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -217,6 +231,18 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top-
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def scripts/gds_fixed_date.py
 	$(TOP_FLOW) do-gds
 	$(PYTHON) scripts/gds_fixed_date.py $@
+
+# TOP CLOCK FIGURES
+# Clock cells, hold buffers, flops by threshold voltage and clock power of the tree, the global route and the
+# finish, for judging a clock tree against another (flow/scripts/top_clock_figures.tcl).
+.PHONY: clock-figures-top
+TOP_CLOCK_FIGURES = $(addprefix $(TOP_REPORTS)/,4_cts_clock_figures.rpt 5_1_grt_clock_figures.rpt 6_final_clock_figures.rpt)
+clock-figures-top: $(TOP_CLOCK_FIGURES)
+	cat $^
+$(TOP_REPORTS)/%_clock_figures.rpt: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_figures.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_figures.tcl RUN_LOG_NAME_STEM=$*_clock_figures \
+	  FIGURES_STAGE=$*
+	test -s $@
 
 # PICTURES
 # The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database. The slice

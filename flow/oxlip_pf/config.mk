@@ -76,6 +76,23 @@ export TOP_SLICE_INSERTION = slow 265.0 fast 139.1
 # global routing later moved them 15 to 65 ps ahead of it.
 export TOP_SLICE_CLOCK_AIM = 20
 
+# PLANNED CLOCK TRUNK
+# With TOP_CLOCK_TREE = trunk, the core clock runs on the specification's trunk (flow/scripts/top_clock_trunk.tcl)
+# and the tree builder adds only the leaves. Its delay buffers hold the taps and clock gates within
+# TOP_CLOCK_TAP_WINDOW ps of the gated registers' mean and the slices' registers in TOP_SLICE_CLOCK_RANGE ps
+# after the top's mean, first on the tree's estimate and again on the global route that the stage keeps. The
+# trunk bars LVT and SLVT flops and gates from every repair after placement.
+export TOP_CLOCK_TREE ?= stock
+ifeq ($(TOP_CLOCK_TREE),trunk)
+export TOP_TRUNK_DONT_USE = SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL \
+  ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} -max_skew 40 \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 80
+export TOP_CLOCK_TAP_WINDOW = 10
+export TOP_SLICE_CLOCK_RANGE = 20 50
+export TOP_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+endif
+
 # ROUTING
 # Clock nets stay on M5 to M7, as the tree was built for. On the platform's lowest clock layer, M4, the
 # congested strip pushed them onto detours, and the top's registers spread over 275 ps at global route.
@@ -83,7 +100,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 # Repair after global routing buffered every net over or into the slices against crosstalk, which no limit
 # asks for: 20,756 buffers, 18% of the cell area and 10% of the power. The hook turns that off, and the
 # slew, capacitance and timing repairs go on as before.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/top_route_parts.tcl
+export TOP_ROUTE_PARTS_TCL = $(FLOW_DIR)/../tools/top_route_parts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_grt_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route_done.tcl
 

@@ -17,3 +17,8 @@ utl::info FLW 1321 "Removed [llength $groups] groups and [llength $regions] regi
 # CLOCK WIRES
 # Clock nets are routed on M5, whose resistance is well under the platform's estimate for clock wires.
 set_wire_rc -clock -layer M5
+
+# PLANNED TRUNK
+if { $::env(TOP_CLOCK_TREE) == "trunk" } {
+  source [file join [file dirname [info script]] top_clock_trunk.tcl]
+}

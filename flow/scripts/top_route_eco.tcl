@@ -10,6 +10,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 define_process_corner -ext_model_index 0 X
+if { [info exists ::env(TOP_TRUNK_DONT_USE)] } {
+  set_dont_use $::env(TOP_TRUNK_DONT_USE)
+}
 source $::env(TIMING_ECO_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 
@@ -77,6 +80,37 @@ eco_figures "after the port buffers"
 # CLOCK TREE, SETUP AND HOLD
 eco_clock_tree $route_args
 eco_figures "after the clock tree"
+
+# CLOCK TRUNK BALANCE ON EXTRACTED WIRES
+# The detailed route moved the taps and slices again against the global route. The trunk's delays are set a
+# last time on extracted wires, with only the new delay buffers placed and the touched nets routed again.
+if { $::env(TOP_CLOCK_TREE) == "trunk" } {
+  source [file join [file dirname [info script]] top_clock_balance.tcl]
+  set ::balance_route_args $route_args
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set ::balance_round {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$::balance_route_args
+    extract_parasitics -for_timing {*}$::eco_extract_args
+    global_route -start_incremental
+  }
+  global_route -start_incremental
+  clock_balance $::balance_round 1
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  eco_figures "after the trunk balance"
+}
 eco_timing_repair $route_args
 eco_figures "after the timing repair"
 
