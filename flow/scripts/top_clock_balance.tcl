@@ -110,7 +110,7 @@ proc clock_delay_add { iterm name } {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_delay_cells 0]] ${name}_$count]
   $delay setLocation [$box xMin] $y
   $delay setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_$count]
+  set output [odb::dbNet_create $block ${name}_${count}_y]
   $output setSigType CLOCK
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -38,10 +38,10 @@ while { [llength $nets] > 0 } {
         incr gates
       } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
         incr buffers
-        if { [string match clk_trunk_* [$inst getName]] || [string match clk_*tap_* [$inst getName]] } {
-          incr trunk
-        } elseif { [string match clk_delay_* [$inst getName]] } {
+        if { [string match clk_delay_* [$inst getName]] } {
           incr delays
+        } elseif { [string match clk_trunk_* [$inst getName]] || [string match clk_*tap_* [$inst getName]] } {
+          incr trunk
         }
       } else {
         continue

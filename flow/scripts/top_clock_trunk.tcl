@@ -58,7 +58,8 @@ utl::info FLW 1602 [format "%d slice pins, %d gates, %d registers; strip %.2f to
   [llength $slice_pins] [llength $gates] [llength $registers] $strip_bottom $strip_top $array_west]
 
 # TRUNK CELLS AND NETS
-# Cells are put at their planned places and legalized with the tree. The trunk's nets are clock nets with
+# Cells are put at their planned places and legalized with the tree. Each net takes its driver's name and
+# output pin, since a netlist reader refuses a cell and a net of the same name. The trunk's nets are clock nets with
 # twice the spacing, on M6 and M7, and no repair may touch them. A rule of twice the width was written as
 # taper over all of its length, since the kit's width table on M6 and M7 has no width between 0.032 and
 # 0.16 um.
@@ -73,7 +74,7 @@ proc trunk_cell { name master location input_net } {
     [expr { round($y * $dbu - [[$inst getMaster] getHeight] / 2.0) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::trunk_cells $name
