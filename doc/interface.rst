@@ -668,6 +668,13 @@ order is free. "Free" means that the bench must accept every order.
    * - four lanes to one bank, credits coming back one every two cycles
      - The head lane stays first until its demand is granted, then the head moves to the next lane
        with a demand waiting. Every waiting lane becomes head after at most three other head grants.
+   * - the head lane with no demand waiting, or no lane with one
+     - A demand waits from the cycle after its transfer until the cycle in which it is granted. In a
+       cycle where the head lane has no demand waiting or its demand is granted, the next cycle's head
+       is the first of lanes head+1, head+2 and head+3 (modulo 4) with a demand waiting in this cycle,
+       granted or not. If none has one, the head stays, so it does not move while no lane has a demand
+       waiting. Core reset makes lane 0 the head. A demand on one lane with every other lane idle
+       leaves that lane as the head.
    * - a demand and a candidate for one line
      - The demand's lookup marks the line accessed in its row write, also when the line was
        prefetched. A candidate for that line already queued anywhere in the block is still issued.

@@ -383,7 +383,8 @@ The draw of seed 2 holds no mutant of the refresh logic. Of its survivors on ``7
   from the head, so some pairs of same-cycle demands swap. The order shows only when two lanes send one
   zone in the same cycle with a history that the order changes. Every run keeps a set on one lane, and the bench cannot tell the
   head lane from the ports, because the interface specification does not say where the head goes when no
-  other lane has a demand waiting. It is kept.
+  other lane has a demand waiting. It is kept. The rule is now specified, and the head lane's run caught it
+  (section "Head lane and mutant 17").
 * 29, the raise of a held request no longer waiting for the previous acknowledge to fall, needs an access
   held at the node while that acknowledge is still high. Under the master rule the next access arrives a
   whole ring trip after the answer left the node, and after a ring reset the node waits seven ring cycles.
@@ -407,3 +408,114 @@ Open items
   refresh is placed on the set of its first for this reason, so every bank checks it once.
 * The refresh runs make their own traffic and expected results with the bench's reference. The model's rule
   reaches the bench through the 2,000 single-lookup vectors, not through a case of whole traffic.
+
+Head lane and mutant 17
+-----------------------
+
+Mutant 17 of the seed-2 draw, bit 1 of the slice's ``dmd_first`` register inverted, survived because the
+interface specification did not say where the head lane goes when the head lane, or every lane, has no
+demand waiting. We read the rule from ``dmd_ingress``. The head register moves only in a cycle where the
+head lane's skid is empty or its demand is granted. It then takes the nearest following lane whose skid
+holds a demand in that cycle, granted or not, and it holds when there is none. Core reset sets it to lane 0.
+The launch copies and the slice's port register carry it beside the valids, so the slice orders a cycle's
+demands from the same lane. The interface specification now gives the rule in the row "the head lane with
+no demand waiting, or no lane with one" of "Where requests meet".
+
+The new bench ``oxlip_pf_head_tb`` (``tb/oxlip_pf_head_tb.sv``) has one run, ``head_lane``. All four
+configurations list it as an extra bench beside the ones they had, so it counts for coverage and mutants.
+It takes the hashes and the stride rule from the reference package of the design's bench.
+
+* Lines 10 and 11 of 13 zones are sent first, each zone in a set of its own. Six zones are in slice 0 and
+  one in each other slice, in both banks.
+* All four lanes then offer one line of another zone of slice 0 bank 0 for 80 cycles. Its pool runs dry and
+  then holds one credit at a time. Each grant frees a skid entry that the lane refills at once, so the
+  transfers show the grants in order, and the last 16 must come one a cycle in lane order. Each lane stops
+  after its next transfer. The first four skid entries freed in the drain must come in lane order from the
+  lane after the last transfer, and by the rule the head is then the last transfer's lane.
+* Thirteen rounds follow, 200 idle cycles apart. In each, two lanes send lines 12 and 13 of one zone in one
+  cycle, placed against the head in all six pairs, with the line order alternating. Lines 12 then 13 give
+  the prefetches 13 and 14 (stride +1), and 13 then 12 give none. Each round compares the zone's prefetches
+  with the reference in the order that the rule gives, and the rule moves the head for the next round. At
+  the end every prefetch seen must have been expected.
+
+The run passed on the RTL in 6,096 core cycles (0.4 s in its Verilator build), with 14 prefetches. It also
+passed in the simulator from seeds 1, 2 and 3 (6,181 cycles there). Two scratch copies of the RTL, kept
+under the build folder, each failed it:
+
+* Mutant 17's change, the lookup's ``dmd_first`` taken as ``{~dmd_first_q[1], dmd_first_q[0]}`` in
+  ``pf_slice``, failed round 0 in Verilator (head 3, line 12 on lane 0 and line 13 on lane 1, and the
+  prefetch of line 13 never came). In the simulator it ended with 36 errors and exit code 1.
+* A head that returns to lane 0 whenever no lane has a demand waiting failed round 2 in Verilator.
+
+The sign-off command's checks ran on both slice configurations with the new bench, after ``make eco-tree``,
+on ``d05d93a`` with the changes of this section not yet committed:
+
+.. code-block:: sh
+
+   signoff run signoff/pf_slice_eco.toml --only bench,coverage,mutants -j 4 --seed 2 \
+     --out build/signoff/m17-eco-seed2
+   signoff run signoff/pf_slice.toml --only bench,coverage,mutants -j 4 --seed 2 \
+     --out build/signoff/m17-slice-seed2
+   signoff run signoff/pf_slice_eco.toml --only bench,coverage,mutants -j 4 --out build/signoff/m17-eco-own
+   signoff run signoff/pf_slice.toml --only bench,coverage,mutants -j 4 --out build/signoff/m17-slice-own
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 16 16 16 14 16
+
+   * - configuration
+     - draw
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+     - lines, branches
+     - check time (mutants, coverage)
+   * - ``pf_slice_eco``
+     - seed 2
+     - 96.7% (29 of 30)
+     - 100% (20 of 20)
+     - 29
+     - 99.6%, 99.2%
+     - 1,908 s, 1,767 s
+   * - ``pf_slice``
+     - seed 2
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+     - 16, 29, 92
+     - 99.6%, 99.2%
+     - 896 s, 731 s
+   * - ``pf_slice_eco``
+     - own
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+     - 96, 101, 103
+     - 99.6%, 99.2%
+     - 2,266 s, 2,049 s
+   * - ``pf_slice``
+     - own
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+     - 96, 100, 101
+     - 99.6%, 99.2%
+     - 885 s, 705 s
+
+Both seed-2 runs caught 17 with ``oxlip_pf_head_tb.test=head_lane``. The new run caught no other mutant
+first in any of the four runs. Both seed-2 runs set aside 3 and 11 (tag SRAM enables) and drew others in
+their place. The own draws keep the survivors of the earlier tables. The bench check passed its twelve runs
+every time, and coverage with the new run equals that of the design's bench alone. The four runs went one
+after the other on a loaded machine, and within each the checks run side by side, so the times are longer
+than those of the earlier tables.
+
+The frozen slice's survivors 16 and 92 sit in the ring node's read data: bit 19 stuck at 0 (16) and the
+read data register's ``reg_access`` condition inverted (92). The ECO slice's seed-2 run caught both with
+``refresh``, whose ``STATUS`` read during a burst the frozen design's bench does not have. They stay open
+for the frozen slice and were not looked at further here. Survivor 29 is the one kept above.
+
+The first run of the ECO slice's seed-2 check failed coverage, because the bench then printed a summary
+after ``BENCH PASS`` on its last line and the check takes only ``BENCH PASS``. The summary now comes first.
+
+Not run: the top's two configurations were only read with ``signoff validate`` after the new entry, and
+their coverage and mutant checks were not run with it. The run sees the head only through grants on one
+pool. The second round of grants in the drain does not show at the ports, and its order rests on the
+hot bank's rate of one lookup every two cycles. A head in another place would move the rounds' order and
+fail them rather than pass.

@@ -108,3 +108,11 @@ top = "oxlip_pf_tb"
 files = ["build/eco/tree/tb/models/ICGx1_ASAP7_75t_R.sv", "build/eco/tree/tb/models/fakeram7_128x64.sv", "build/eco/tree/tb/models/fakeram_256x128.sv", "build/eco/tree/tb/pf_tb_ref.sv", "build/eco/tree/tb/oxlip_pf_tb.sv"]
 plusargs = ["+test=peak", "+test=throttle"]
 timescale = "1ns/1ps"
+
+# The head lane's run sends one zone on two lanes in one cycle, so the slice's grant order shows at the
+# prefetch ports. It runs in coverage and mutants beside the design's bench.
+[[extra_bench]]
+top = "oxlip_pf_head_tb"
+files = ["build/eco/tree/tb/models/ICGx1_ASAP7_75t_R.sv", "build/eco/tree/tb/models/fakeram7_128x64.sv", "build/eco/tree/tb/models/fakeram_256x128.sv", "build/eco/tree/tb/pf_tb_ref.sv", "build/eco/tree/tb/oxlip_pf_head_tb.sv"]
+plusargs = ["+test=head_lane"]
+timescale = "1ns/1ps"

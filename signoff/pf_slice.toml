@@ -59,3 +59,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# The head lane's run sends one zone on two lanes in one cycle, so the slice's grant order shows at the
+# prefetch ports. It runs in coverage and mutants beside the design's bench.
+[[extra_bench]]
+top = "oxlip_pf_head_tb"
+files = ["rtl/cand_steer.sv", "rtl/chan_port.sv", "rtl/dmd_ingress.sv", "rtl/oxlip_pf.sv", "rtl/ring_head.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv", "tb/pf_tb_ref.sv", "tb/oxlip_pf_head_tb.sv"]
+plusargs = ["+test=head_lane"]
+timescale = "1ns/1ps"
