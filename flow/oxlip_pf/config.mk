@@ -86,8 +86,8 @@ export TOP_CLOCK_TREE ?= stock
 ifeq ($(TOP_CLOCK_TREE),trunk)
 export TOP_TRUNK_DONT_USE = SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} -max_skew 40 \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 80
+export TOP_TRUNK_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+  -max_skew 40 -sink_clustering_size 40 -sink_clustering_max_diameter 80
 export TOP_CLOCK_TAP_WINDOW = 10
 export TOP_SLICE_CLOCK_RANGE = 20 50
 export TOP_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -201,13 +201,17 @@ set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
 detailed_placement
 estimate_parasitics -placement
 
+# RING CLOCK
+# The ring clock gets its tree first, with the flow's own settings. Built in one call with the core clock's
+# leaves and their larger clusters, it came out one level deeper, and its registers spread by 52 ps at the
+# fast corner, which broke hold at the ring's input ports in the flat timing.
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [[[$block findBTerm ring_clk] getNet] getName]
+
 # LEAVES
-# The tree builder runs on the tap nets, on every clock gate's own net and on the ring clock, and nowhere
-# else.
+# The tree builder then runs on the tap nets and on every clock gate's own net, and nowhere else.
 set leaf_nets [lmap net [dict values $tap_nets] { $net getName }]
 foreach iterm $gates {
   lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$leaf_nets}"
+set ::env(CTS_ARGS) "$::env(TOP_TRUNK_CTS_ARGS) -clk_nets {$leaf_nets}"
 utl::info FLW 1605 "[llength $::trunk_cells] trunk cells, [llength $trunk_nets] trunk nets, [llength $leaf_nets] nets for the tree builder"
