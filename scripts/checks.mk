@@ -68,3 +68,40 @@ check-pin-order-bad:
 	  > $(CHECKS_DIR)/pin_order_short.log 2>&1; then \
 	  echo "the floorplan check passed a specification with a row missing"; exit 1; fi
 	grep -E '^FAIL +pin_order_table' $(CHECKS_DIR)/pin_order_short.log
+
+# TOP CLOCK TREE
+# The routed top's core clock against the targets of the specification's "Top clock tree" section, with a
+# missed target open only where signoff/pending lists it, and the trunk's nets against their routing rule.
+# The bad cases are a copy of the reports with one slice 60 ps after the top's mean and one LVT flop, a
+# report that is not there, and a copy of the DEF with the trunk's wires written as taper.
+CLOCK_TOP_REPORTS ?= $(TOP_REPORTS)
+CLOCK_TOP_CHECK = $(PYTHON) scripts/check_clock_top.py --pending signoff/pending
+.PHONY: check-clock-top check-clock-top-bad check-trunk-ndr check-trunk-ndr-bad
+check-clock-top: $(TOP_REPORTS)/6_final_clock_figures.rpt
+	$(CLOCK_TOP_CHECK) $(addprefix $(CLOCK_TOP_REPORTS)/6_final_,clocks.rpt slice_clocks.rpt clock_figures.rpt)
+check-clock-top-bad: $(TOP_REPORTS)/6_final_clock_figures.rpt
+	@mkdir -p $(CHECKS_DIR)/clock_top
+	cp $(TOP_REPORTS)/6_final_clocks.rpt $(CHECKS_DIR)/clock_top/
+	sed '0,/^core_clk slow  u_slice0 .*:/s/:  *[-+][0-9.]*$$/:  +60.0/' $(TOP_REPORTS)/6_final_slice_clocks.rpt \
+	  > $(CHECKS_DIR)/clock_top/6_final_slice_clocks.rpt
+	sed 's/ LVT [0-9]* / LVT 1 /' $(TOP_REPORTS)/6_final_clock_figures.rpt > $(CHECKS_DIR)/clock_top/6_final_clock_figures.rpt
+	if $(CLOCK_TOP_CHECK) $(addprefix $(CHECKS_DIR)/clock_top/6_final_,clocks.rpt slice_clocks.rpt \
+	  clock_figures.rpt) > $(CHECKS_DIR)/clock_top_bad.log 2>&1; then echo "the clock check passed a slice at +60 ps"; exit 1; fi
+	grep -E '^(FAIL|OPEN) u_slice0 registers \+60.0' $(CHECKS_DIR)/clock_top_bad.log
+	grep -E '^FAIL 1 LVT or SLVT' $(CHECKS_DIR)/clock_top_bad.log
+	rm -f $(CHECKS_DIR)/clock_top/missing.rpt
+	if $(CLOCK_TOP_CHECK) $(CHECKS_DIR)/clock_top/missing.rpt $(addprefix $(CHECKS_DIR)/clock_top/6_final_, \
+	  slice_clocks.rpt clock_figures.rpt) > $(CHECKS_DIR)/clock_top_missing.log 2>&1; then \
+	  echo "the clock check passed a missing report"; exit 1; fi
+	grep -E "^FAIL can't read" $(CHECKS_DIR)/clock_top_missing.log
+check-trunk-ndr: $(CHECK_TOP_DEF)
+	$(PYTHON) scripts/trunk_ndr.py $(CHECK_TOP_DEF)
+check-trunk-ndr-bad: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^ *- / { trunk = ($$2 ~ /^clk_trunk_/) } trunk { sub(/ROUTED M6 /, "ROUTED M6 TAPER "); \
+	  sub(/ROUTED M7 /, "ROUTED M7 TAPER "); sub(/NEW M6 /, "NEW M6 TAPER "); sub(/NEW M7 /, "NEW M7 TAPER ") } \
+	  { print }' $(CHECK_TOP_DEF) > $(CHECKS_DIR)/oxlip_pf_trunk_taper.def
+	! cmp -s $(CHECK_TOP_DEF) $(CHECKS_DIR)/oxlip_pf_trunk_taper.def
+	if $(PYTHON) scripts/trunk_ndr.py $(CHECKS_DIR)/oxlip_pf_trunk_taper.def > $(CHECKS_DIR)/trunk_ndr_bad.log 2>&1; then \
+	  echo "the rule check passed a trunk written as taper"; exit 1; fi
+	grep -E '^FAIL 0 of' $(CHECKS_DIR)/trunk_ndr_bad.log
