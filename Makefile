@@ -137,7 +137,8 @@ flat-timing-eco: views-slice-eco gds-top-eco
 
 own-checks: gds-top
 	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
-	  check-floorplan check-floorplan-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad
+	  check-floorplan check-floorplan-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
+	  check-clock-top check-clock-top-bad check-trunk-ndr check-trunk-ndr-bad
 
 # CONTINUOUS INTEGRATION
 # CI places only the slice, so its SLVT check reads the placed slice.

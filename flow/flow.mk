@@ -36,8 +36,8 @@ $(eval $(call level_dirs,TOP,oxlip_pf))
 
 SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/pf_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
-# The top's core clock runs on the tree builder's own tree (stock) or on the planned trunk (trunk).
-TOP_CLOCK_TREE ?= stock
+# The top's core clock runs on the planned trunk (trunk) or on the tree builder's own tree (stock).
+TOP_CLOCK_TREE ?= trunk
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
   TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
   SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS)

@@ -77,12 +77,13 @@ export TOP_SLICE_INSERTION = slow 265.0 fast 139.1
 export TOP_SLICE_CLOCK_AIM = 20
 
 # PLANNED CLOCK TRUNK
-# With TOP_CLOCK_TREE = trunk, the core clock runs on the specification's trunk (flow/scripts/top_clock_trunk.tcl)
-# and the tree builder adds only the leaves. Its delay buffers hold the taps and clock gates within
+# With TOP_CLOCK_TREE = trunk, the default, the core clock runs on the specification's trunk
+# (flow/scripts/top_clock_trunk.tcl) and the tree builder adds only the leaves. TOP_CLOCK_TREE = stock builds
+# the tree builder's own tree of release 1.0. Its delay buffers hold the taps and clock gates within
 # TOP_CLOCK_TAP_WINDOW ps of the gated registers' mean and the slices' registers in TOP_SLICE_CLOCK_RANGE ps
 # after the top's mean, first on the tree's estimate and again on the global route that the stage keeps. The
 # trunk bars LVT and SLVT flops and gates from every repair after placement.
-export TOP_CLOCK_TREE ?= stock
+export TOP_CLOCK_TREE ?= trunk
 ifeq ($(TOP_CLOCK_TREE),trunk)
 export TOP_TRUNK_DONT_USE = SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
