@@ -239,3 +239,110 @@ compare in its own cycle; no state shared between banks; the count's wrap; the p
 of 255 with both values in every period; the all-zero state reachable only by a scan load and
 cleared by a core reset; a refresh miss on an invalid way; a ring reset alone; no change of latency,
 pins or the top.
+
+Top clock trunk
+---------------
+
+The planned ``core_clk`` trunk of the top (the specification's section "Top clock tree") changes the
+top's clock architecture, so it was reviewed in the same way by one reviewer who had no part in it and
+had only the requirements and the specification. Hold across the slice boundary in the eight slice
+contexts at the fast corner, scan shift at 10 ns, the clock gates' own trees, the ring clock and a reset
+in mid-traffic were worked by hand, and the trunk's stage delays were computed again. Nothing was run
+for the review. Each row gives the fix now in the specification or the flow, and the run that covers it
+(run record "Top clock trunk: a planned trunk against the stock tree").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by, and result
+   * - T1
+     - The slices' registers must come 20 to 50 ps after the top's mean in both rows at once, but the
+       plan's pins (207 and 223 ps) and its aim of 430 ps put the upper row 58 ps after the top, and
+       the kept tree of the earlier attempts ended at -3 to +8 ps in places. Nothing measured the
+       offset across the levels on the routed top.
+     - high
+     - Every slice pin has its own delay buffers, which the balance adds and takes away: on the
+       tree's estimate, on the kept global route and a last time on extracted wires in the timing
+       ECO, where the top's aim moves later if the latest slice would otherwise pass 45 ps. The
+       finish reports every slice's offset at both corners, and ``make check-clock-top`` holds them
+       to the range.
+     - Run record, attempt 9: slices +19.9 to +45.6 ps at SS and +9.2 to +32.6 ps at FF. ``u_slice3``
+       is 0.1 ps early and stays open (``clock-top-slices`` in ``signoff/pending``).
+   * - T2
+     - The port budgets (0.65 ns at the top, 0.35 ns in the slice) assume equal means at both levels.
+       The aim of 20 to 50 ps takes that much from every slice-to-top path and asks as much hold of
+       every top-to-slice path, and the budget table gives slice inputs no minimum delay.
+     - medium
+     - Kept, and measured rather than budgeted: the top's timing reads each slice's model with its
+       pin's real arrival, and the flat timing across both levels times every boundary path in all
+       eight contexts at both corners with extracted parasitics.
+     - ``make flat-timing`` on the attempt 9 top, frozen slice: every boundary path met in all eight
+       contexts, at least +152.3 ps of setup at SS and +40.4 ps of hold at FF; top setup +9.3 ps and hold
+       +15.4 ps (``doc/integration.rst``).
+   * - T3
+     - A staging entry's gate enable is ``cand_valid`` from the slice pin, captured at the gate's
+       clock pin, which sees the edge about 100 ps before the gated registers do. The slice-to-top
+       wire budget then shrinks by that much.
+     - high
+     - No RTL change in this release. The enable path is a timed path to the gate's enable pin with
+       the gate's own clock arrival, in the flow and in sign-off, and the balance only delays gates,
+       which gives the enable more time.
+     - Attempt 9, flow's final report at SS: the worst of the 80 enable pins is +46.4 ps (a channel
+       queue's gate from a staging read pointer). In attempt 8 such a path, at +23.7 ps, was the top's
+       worst. The sign-off run of attempt 9 passed its slack check (36 items), which times the enables
+       in both modes and corners.
+   * - T4
+     - Nothing keeps the gates in the four middle eighths. A gate placed elsewhere would hang on an
+       ungated tap, and delay buffers could not bring both groups together.
+     - medium
+     - The trunk script gives a gate tap to every eighth that holds a gate, found by query, so no gate
+       hangs on an ungated tap. In the placed top all 80 gates lie in eighths 2 to 5.
+     - Trunk log (FLW-1603): gate taps in eighths 2 to 5 only, with 25, 14, 26 and 19 gates.
+   * - T5
+     - The only delay step is a BUFx4 of about 30 ps against a window of 10 ps either side, so about
+       one tap in three can't reach the window.
+     - low
+     - A step that overshoots is tried again with a faster cell (BUFx6f, then BUFx12) before it is
+       taken back, and every group's remainder is printed (FLW-1612).
+     - Attempt 9: 8 of 9 taps and 55 of 80 gates within 10 ps of the last aim, 34 delays in front of
+       taps (20 BUFx4 and 14 BUFx6f). The 25 other gates are late, and a gate can't be brought back.
+   * - T6
+     - If the core reset synchronizer sits in the west column, one reset hop spans 430 to 540 um in a
+       cycle, against the plan's claim that no reset net crosses the die in one cycle.
+     - medium
+     - No fault of the layout: the placer put the synchronizer in the channel between the slice rows
+       at x = 139 to 157 um, and every reset hop is a timed core path. The specification's sentence
+       now says that each hop is one timed core cycle.
+     - Sign-off setup of the top on the routed layout (see the run record).
+   * - T7
+     - The specification gave two floorplans (552.96 x 276.48 um in its die section, 583.63 x 291.60
+       um in the clock section), and the built die is 0.432 um wider than twice its height.
+     - medium
+     - The die section now gives the die as built, and the trunk's places are rules that the script
+       finds by query. The width is one 0.432 um step of the slice grid over twice the height, from a
+       rounding in the floorplan script. It stays in this release so that the trunk is judged on the
+       1.0 layout's placement, and is listed as open.
+     - Floorplan check and the run record's identical placement.
+   * - T8
+     - The plan's stage delays used the default wire width, while the trunk was built at twice the
+       width, and the column stage counted a buffer input instead of the slice pin.
+     - low
+     - The kit's width table on M6 and M7 has no width between 0.032 and 0.16 um, and the router wrote
+       every wire of the double-width rule as taper. The trunk's rule is now twice the spacing at the
+       least width, and the stage delays in the specification are those measured on the routed
+       trunk.
+     - ``make check-trunk-ndr`` on attempt 9: 15 of 15 trunk nets keep 100% of their M6 and M7 wire
+       under the rule. Attempt 4's DEF with the double-width rule: 0 of 13, and the check's bad case fails.
+   * - T9
+     - The ninth tap's 85 um arm loads the westmost second-level node, so taps 0 and 1 come about
+       18 ps after the others.
+     - low
+     - Kept. The balance measures every tap's own registers and sets its delays, so an early or late
+       trunk node is absorbed by the delays in front of its taps.
+     - Attempt 9: taps 0, 1 and the west tap land +3.7, +11.0 and +2.0 ps from the last aim, in the
+       same spread as the other taps (-5.9 to +9.8 ps).

@@ -121,7 +121,10 @@ Clock insertion
 ===============
 
 The chip sees the block's clock pins only. Inside, ``core_clk`` reaches the top's registers after 754 ps
-at the slow corner on average (the top's sign-off run), and each slice's registers after its clock pin's
+at the slow corner on average in the 1.0 top (the top's sign-off run), and after 457.5 ps at the slow and
+254.0 ps at the fast corner on the planned trunk of release 1.1 (the flow's final report of attempt 9, run
+record "Top clock trunk: a planned trunk against the stock tree"), where the slices' registers follow that
+mean by 19.9 to 45.6 ps (slow) and 9.2 to 32.6 ps (fast). Each slice's registers come after its clock pin's
 arrival plus the slice's own 265 ps (slow) or 139 ps (fast). The top's tree delays the slices' clock pins
 so that their registers sit just after the top's mean. The port budgets count from the mean arrival at
 each level's port registers, and those lie within 20.7 ps of it at the top and 11.7 ps in the slice, so
@@ -393,6 +396,104 @@ Against the frozen table above, no figure moves by more than 2.1 ps (``u_slice4`
 and the largest loss is 1.9 ps (``u_slice3``, in, hold). The slices' own worst setup falls from +47.9 to
 +37.1 ps: in every context its path is now the ECO's, from the bank 1 tag SRAM to
 ``u_lookup.u_tag1.miss_count_q[1]`` (``paths.rpt`` of the run).
+
+Release 1.1 top
+---------------
+
+The top of release 1.1 runs ``core_clk`` on the planned trunk (specification, "Top clock tree"). Its
+flat timing with the frozen slice, from ``make flat-timing`` on the routed top of attempt 9 of the run
+record "Top clock trunk: a planned trunk against the stock tree":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - mode, corner
+     - setup, top (ps)
+     - setup, slices (ps)
+     - hold, top (ps)
+     - hold, slices (ps)
+     - session
+   * - func, slow
+     - +9.3
+     - +47.9
+     - +38.6
+     - +36.2
+     - 930 s, 4.7 GB
+   * - func, fast
+     - +226.2
+     - +422.9
+     - +15.4
+     - +11.1
+     - 799 s, 4.5 GB
+   * - shift, slow
+     - +243.9
+     - +294.8
+     - +38.6
+     - +36.2
+     - 741 s, 4.7 GB
+   * - shift, fast
+     - +616.9
+     - +666.2
+     - +15.4
+     - +11.1
+     - 634 s, 4.5 GB
+
+The port budgets that each context leaves with the frozen slice, from the same runs, counted as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - context
+     - in, setup SS (ps)
+     - in, hold FF (ps)
+     - out, setup SS (ps)
+     - out, hold FF (ps)
+   * - ``u_slice0``
+     - +274.4
+     - +62.8
+     - +250.8
+     - +83.4
+   * - ``u_slice1``
+     - +248.2
+     - +57.1
+     - +330.6
+     - +40.4
+   * - ``u_slice2``
+     - +169.6
+     - +68.6
+     - +377.0
+     - +41.2
+   * - ``u_slice3``
+     - +156.9
+     - +53.1
+     - +253.0
+     - +66.5
+   * - ``u_slice4``
+     - +265.6
+     - +75.7
+     - +195.9
+     - +160.8
+   * - ``u_slice5``
+     - +281.4
+     - +89.8
+     - +218.9
+     - +126.7
+   * - ``u_slice6``
+     - +159.0
+     - +72.9
+     - +169.4
+     - +119.4
+   * - ``u_slice7``
+     - +152.3
+     - +99.6
+     - +234.7
+     - +149.4
+
+Every crossing keeps at least 152 ps of setup and 40 ps of hold. With the ECO slice under the same top
+(``make flat-timing-eco``), the top's setup at SS is +9.1 ps and its hold at FF +15.4 ps, and the slices'
++37.1 and +10.5 ps; the ECO slice's port budgets by context under this top were not tabulated.
 
 Scan
 ====

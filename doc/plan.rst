@@ -377,115 +377,127 @@ eat into them, and only this spread does.
 Top clock tree
 --------------
 
-The signed-off top (``runs/signoff_top.rst``) still has the tree builder's own tree, 12 to 15 buffers deep
-and about 780 ps at the slow corner. The trunk below was built on the branch ``clock-plan`` and judged
-through routing against that tree (``runs/clock_top.rst``): setup after the finish +39.7 ps against +6.6 ps,
-hold buffers 3,172 against 4,900 at global route, 467 ps of insertion against 789 ps. It has not been
-through a sign-off run, and it is not in the flow of the signed-off layout.
+The top's ``core_clk`` runs on a planned trunk from the pin to fixed taps, and the tree builder adds only the
+leaves below the taps and below each clock gate. The flow builds it with ``TOP_CLOCK_TREE = trunk``
+(``flow/scripts/top_clock_trunk.tcl``), and the run record "Top clock trunk: a planned trunk against the
+stock tree" judges it against the tree builder's own tree of release 1.0, 7 to 15 buffers deep and 737 ps at
+the slow corner after the finish. A root buffer beside the pin feeds two branches:
 
-The top's ``core_clk`` tree is a planned trunk from the pin to fixed taps, and the tree builder adds only
-the leaves below the taps and below each clock gate. A root buffer beside the pin (x = 291.80 um on the
-south edge) feeds two branches:
+* the strip branch, an H-tree along the middle of the strip with three levels of two equal arms, ending on
+  eight taps an eighth of the die apart, and
+* the slice branch, an H-tree in the upper part of the strip with a slice root, one buffer for each pair of
+  slice columns and one for each column, which drives the column's lower and upper slice pins.
 
-* the strip branch, an H-tree along the middle of the strip (y = 28.62 um) with three levels of two equal
-  arms, ending on eight taps an eighth of the die apart, and
-* the slice branch, which reaches the slices' clock pins through one buffer for each slice column.
-
-Each tap has one buffer for the ungated registers of its eighth of the die and, in the four middle
-eighths, a second one for the clock gates there (80 gates, 3,344 registers behind them). The ring head's
-522 core registers in the west column hang on a ninth tap at the column's foot (20.1, 60.5 um), fed from
-the westmost second-level node. The places follow from the top's floorplan as built in the run record "Top
-clock trunk: a planned trunk against the stock tree": die 583.63 x 291.60 um, strip from 1.08 to 56.16 um,
-slice clock pins 52.52 um from each slice's west edge, so at x = 92.70, 212.80, 332.89 and 452.99 um, on
-the slices' south edges at y = 56.16 and 179.28 um.
+Each tap has one buffer for the ungated registers of its eighth of the die and, in every eighth that holds
+a clock gate, a second one for the gates there. The 80 gates (3,344 registers behind them) lie in eighths 2
+to 5 in the placed top. The ring head's 522 core registers in the west column hang on a ninth tap at the
+foot of the column, fed from the westmost second-level node. Every place is a rule of the floorplan that the
+script finds by query: the root at the ``core_clk`` pin, the strip's middle between the core's south edge
+and the slices, taps at (2k+1)W/16 for a die W wide, column buffers under each lower slice's clock pin, and
+pair buffers and the slice root at the middle of the columns they feed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 30 24 18
+   :widths: 18 14 30 18 20
 
    * - level
      - cell
-     - place (x in um)
+     - place (x in um on the die as built)
      - arms
-     - stage at SS (ps)
+     - output at SS (ps)
    * - root
      - BUFx16f
-     - 291.82, at the pin
-     - 26 um up, 62 um to the slice root
-     - about 40
+     - 291.8, at the pin
+     - to the strip root and the slice root
+     - 41
    * - strip root
      - BUFx16f
-     - 291.82
-     - 2 x 145.9 um, M6
-     - 87.9
+     - 291.8
+     - 2 x 145.9 um
+     - 86
    * - strip, first level
      - BUFx16f
-     - 145.91, 437.72
-     - 2 x 73.0 um, M6
-     - 53.7
+     - 145.9, 437.7
+     - 2 x 73.0 um
+     - 161 to 165
    * - strip, second level
      - BUFx16f
-     - 72.95, 218.86, 364.77, 510.68
-     - 2 x 36.5 um, M6, to the taps
-     - 38.1
+     - 73.0, 218.9, 364.8, 510.7
+     - 2 x 36.5 um, to the taps
+     - 205 to 212
    * - tap and gate tap
      - BUFx12
-     - 36.48 + 72.95 k
+     - 36.5 + 73.0 k
      - leaves
-     -
+     - inputs at 212 to 215 without delays
    * - slice root
      - BUFx16f
-     - 272.84, y = 44.28
-     - 2 x 120.1 um, M6
-     - 75.5
+     - 272.8, 11.9 um below the slices
+     - 2 x 120.1 um
+     - 88
    * - column pair
      - BUFx16f
-     - 152.75, 392.94, y = 48.60
-     - 2 x 60.0 um, M6
-     - 48.1
+     - 152.7, 393.0
+     - 2 x 60.0 um
+     - 161 to 168
    * - column
      - BUFx16f
-     - under the lower slice's pin, y = 52.92
+     - under the lower slice's pin
      - 3 um to the lower pin, 126 um of M7 to the upper
-     - 59.5
+     - 209 to 220
 
-A stage is the buffer with its arms and the next buffer's input, at the slow corner with settled slew, the
-wires as RC ladders from the platform's layer values (M6 11.9 ohm and 0.176 fF per um, M7 12.5 ohm and
-0.147 fF, M5 19.3 ohm and 0.172 fF). The figures come from ``scripts/clock_stages.tcl``, which times these
-stages in the static timer. The arms are long, so the trunk takes BUFx16f: a pair of 145.9 um arms costs
-87.9 ps with it and 105.4 ps with BUFx12, and its slew at the next input stays under 100 ps. The column's
-stage counts a BUFx12 input at the upper pin, and the slice's pin (5.7 fF) adds a little.
+The outputs are those of the routed top of release 1.1 on extracted wires (``TOP_CLOCK_TREE = trunk``, run
+record, attempt 9). The slices' pins come at 212 to 223 ps (lower row) and 228 to 238 ps (upper row), so
+the upper row is about 16 ps later, the 126 um of M7 over the lower slice.
 
-The sums give the plan's insertion delays at SS:
+The trunk runs on M6 and M7 only, M7 being the only signal layer over a slice, with a non-default rule of
+twice the spacing at the layer's least width, so each trunk wire keeps a free track on either side. A rule
+of twice the width as well was planned first, but the kit's width table on M6 and M7 allows no width between
+0.032 and 0.16 um, and the router wrote every wire of that rule as taper. At most five trunk wires cross any
+upright cut of the strip, about 15 of its 860 M6 tracks. Trunk nets are clock nets, and no repair may size,
+move or remove their buffers. The leaves use RVT BUFx4, BUFx8, BUFx12 and BUFx16f, in clusters of up to 40
+sinks within 80 um, with a skew bound of 40 ps, are estimated on M5 and are routed on M5 to M7. The ring
+clock's tree is built first, in a call of its own with the flow's settings (BUFx4, BUFx8 and BUFx12 and the
+same skew bound), since in one call with the core clock's leaves it came out a level deeper and spread by
+52 ps at the fast corner. Flops and clock gates are RVT: those that placement's repair made
+LVT or SLVT go back to RVT ahead of the tree, and LVT and SLVT flops and gates are barred from every later
+repair.
 
-* strip branch to the tap buffers: 40 + 87.9 + 53.7 + 38.1, about 220 ps,
-* slice branch to the upper pins: 40 + 75.5 + 48.1 + 59.5, about 223 ps, the lower pins 16 ps earlier,
-* below a tap: its buffer and one to four levels of the tree builder, and below a gate tap its buffer, one
-  level to the gates, the gate and the gate's own tree of two levels.
+A slice's registers are clocked at its pin plus the slice's own insertion delay of 265 ps at SS, and they
+must come 20 to 50 ps after the top's mean (``TOP_SLICE_CLOCK_RANGE``). The pins at 212 to 238 ps put the
+top's mean at 453 to 457 ps, and no lower. Delay buffers (BUFx4, or BUFx6f and BUFx12 where a BUFx4
+overshoots) in front of a tap's buffer or a gate bring every tap and every gate within 10 ps of the aim
+(``TOP_CLOCK_TAP_WINDOW``). The aim is the gated registers' mean on the tree's estimate and again on the
+global route that the stage keeps. On extracted wires in the timing ECO it is moved later where that puts
+the middle of the earliest and the latest slice at the middle of their range, and once more by as much as
+the top's mean then missed it. The slices are moved by the aim alone: a delay buffer at a slice pin moved its
+slice by 30 to 50 ps, and a smaller or larger column buffer by under 2 ps or the wrong way. The tree's
+estimate places the slices' pins 20 to 50 ps later than the routed trunk does, so the earlier stages leave
+the slices out.
 
-The slice pins measured 199 to 210 ps at the tree, the taps' own trees 60 to 190 ps and the gates' 87 to
-134 ps (attempt 1 of the same record).
+The targets of the trunk, measured on the routed top by the project's own scripts (``make
+check-clock-top`` and ``make check-trunk-ndr``, which read the finish's reports and DEF):
 
-A slice's registers are clocked at its pin plus the slice's own insertion delay of 265 ps, and they must
-come 20 to 50 ps after the top's mean (``TOP_SLICE_CLOCK_AIM``), so the top's registers belong at the
-slice pins' 200 to 225 ps plus 215 to 245 ps, that is 415 to 470 ps. We aim at 430 ps at the tree and no
-more than about 450 ps, against 735 to 755 ps of the stock tree. The gated registers come latest, at about
-430 ps in attempt 1, and are the aim of the other taps. After the tree, delay buffers (BUFx4, about 30 ps
-each at SS) in front of a tap's buffer or a gate bring every tap and every gate to within 10 ps of the
-gated registers' mean (``TOP_CLOCK_TAP_WINDOW``). The same balance runs again on a first global route,
-ahead of the global route stage's own route and repair. The spread allowed is the rule above, every port
-register within 50 ps of the mean. The kept tree measured 424 ps at the tree and 467 ps after the finish,
-over the aim, with the port registers within 21 ps (attempt 3 of the same record).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The trunk runs on M6 across and M7 up and down, M7 being the only signal layer over a slice, with a
-non-default rule of twice the width and twice the spacing, so each trunk wire keeps a free track on either
-side and takes about three tracks. At most five trunk wires cross any upright cut of the strip, three arms
-of the strip branch and two of the slice branch, so the trunk takes about 15 of the strip's 860 M6 tracks.
-Over a slice a column wire takes three of 1,690 M7 tracks. Trunk nets are marked as clock nets, and no repair
-may size, move or remove their buffers. The leaves use RVT BUFx4, BUFx8 and BUFx12 with a
-skew bound of 40 ps, are estimated on M5 and are routed on M5 to M7. Flops and clock buffers are RVT:
-flops that placement's repair made LVT or SLVT go back to RVT ahead of the tree, and the LVT and SLVT
-flops are barred from every later repair.
+   * - target
+     - measured by
+   * - ``core_clk`` insertion at SS after the finish at most about 450 ps
+     - mean latency of the top's 7,128 registers, ``6_final_clocks.rpt``
+   * - every port register within 50 ps of the top's mean, at SS and FF
+     - the same report
+   * - every slice's registers 20 to 50 ps after the top's mean at SS
+     - ``6_final_slice_clocks.rpt``
+   * - every top flop and clock gate RVT after every repair
+     - ``6_final_clock_figures.rpt``
+   * - fewer hold buffers at the top than release 1.0's 5,787
+     - the same report
+   * - the top's flat setup at SS wider than release 1.0's +3.7 ps (frozen slice) and +3.2 ps (ECO slice)
+     - ``make flat-timing`` and ``make flat-timing-eco``
+   * - every trunk net keeps at least 90% of its M6 and M7 wire under the rule
+     - ``scripts/trunk_ndr.py`` on the routed DEF
 
 Resets
 ------
@@ -493,7 +505,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released with no relation
 to either clock. Each enters its own domain at the top through a two-flop synchronizer
 (``pf_sync2``). The synchronized core reset is registered once per top unit and per slice column,
-and once more inside each unit and at each slice pin, so no reset net crosses the die in one cycle.
+and once more inside each unit and at each slice pin. Each of these hops is a timed core path of one
+cycle, which sign-off times with the rest. The placer puts the synchronizer in the channel between the
+slice rows, at about x = 140 to 157 um, and the longest hops run from there to the ends of the strip.
 The top's units leave core reset two cycles after the synchronizer, the slice pins two cycles after
 it, and the slice logic, behind its own port register, three. ``dmd_ready`` and ``pf_valid`` take
 the unit's reset input, a cycle ahead of the unit's copy, so both fall within four core cycles of
@@ -560,8 +574,8 @@ Floorplan
 Die
 ---
 
-The die is 552.96 x 276.48 um, twice as wide as tall. The top's floorplan script sized it from the
-placed slice of 110.214 x 109.08 um (run record "Top floorplan and placement").
+The die is 583.632 x 291.600 um. The top's floorplan script sizes it from the routed slice of
+108.378 x 111.24 um (run record "Top floorplan and placement").
 
 .. list-table::
    :header-rows: 1
@@ -571,38 +585,43 @@ placed slice of 110.214 x 109.08 um (run record "Top floorplan and placement").
      - extent (x, y in um)
      - holds
    * - south strip
-     - 0 to 552.96, 0 to 45.36
-     - top logic and the east-west wiring
+     - 0 to 583.632, 0 to 56.16
+     - top logic, the clock trunk and the east-west wiring
    * - west column
-     - 0 to 40.18, 45.36 to 276.48
+     - 0 to 40.176, 56.16 to 291.60
      - ``ring_head``, scan and reset logic
    * - lower row, slices 0 to 3
-     - x = 40.176 + 121.824 i, y = 45.36
+     - x = 40.176 + 120.096 i, y = 56.16
      - west to east
    * - channel between rows
-     - y = 154.44 to 166.32
+     - y = 167.40 to 179.28
      - drops to the upper row's pins
    * - upper row, slices 4 to 7
-     - x = 40.176 + 121.824 (i-4), y = 166.32
+     - x = 40.176 + 120.096 (i-4), y = 179.28
      - west to east
    * - east column
-     - 515.86 to 552.96
+     - 508.842 to 583.632
      - top cells only
    * - north margin
-     - 275.40 to 276.48
+     - 290.52 to 291.60
      - grid
 
-The height is the strip (45.36 um), two slices (218.16 um), the channel between the rows (11.88 um)
-and 1.08 um of margin. The width is twice that, which leaves the east column of 37.10 um. Slice
-origins step on a grid of 0.432 um across and 2.16 um up, so that every copy keeps its pins on the
-top's tracks, and the pitch is rounded down, so the channels between slices are 11.61 um and
-between the rows 11.88 um, within the 12 um limit. No slice touches the south edge. The top has
-only vertical M7 over a slice, so the strip carries every east-west wire, and the upper row's wires
-run north over the lower row on M7 and drop into the channel between the rows.
+The height is the strip (56.16 um), two slices (222.48 um), the channel between the rows (11.88 um)
+and 1.08 um of margin. Slice origins step on a grid of 0.432 um across and 2.16 um up, so that every
+copy keeps its pins on the top's tracks, and the pitch is rounded down, so the channels between slices
+are 11.718 um and between the rows 11.88 um, within the 12 um limit. The slices' clock pins lie 52.52
+um from each slice's west edge, at x = 92.70, 212.80, 332.89 and 452.99 um, on the south edges at y =
+56.16 and 179.28 um. No slice touches the south edge. The top has only vertical M7 over a slice, so the
+strip carries every east-west wire, and the upper row's wires run north over the lower row on M7 and
+drop into the channel between the rows.
 
-The routed slice is 2.16 um taller than the placed one that these figures were derived from (see
-below), so the top's floorplan must be derived again from the routed slice before the top is
-routed. At the present pitch the channel between the rows would be 9.72 um.
+The width should be exactly twice the height, 583.200 um. The floorplan script rounds the width up to
+the 0.432 um grid, and 2 x 291.60 / 0.432 comes out a hair above 1,350 in floating point, so the die is
+one grid step (0.07%) wider. The release keeps that die, so that the clock trunk is judged on the same
+placement as the earlier layout, and the correction is listed as open.
+
+The strip was 45 um at first. Global routing overflowed across its middle (2,503 nets against 2,351
+tracks at the busiest cut), so it is 56 um high (run record "Top floorplan and placement").
 
 The strip follows the pins. Channel ports 0 to 3 sit at the west, ports 4 to 7 at the east, each
 port's logic above its own pins. The demand lanes, the clock entry, ``dmd_ingress`` and
@@ -776,18 +795,18 @@ Area
    * - slice die as routed, 108.378 x 111.24 um
      - 12,056
      - slice sign-off run
-   * - die, 552.96 x 276.48 um
-     - 152,882
-     - top floorplan run
+   * - die, 583.632 x 291.600 um
+     - 170,187
+     - top sign-off run
 
 Strip wiring
 ------------
 
-By hand count the busiest cut of the strip carries about 984 east-west wires, against about 1,230
-horizontal tracks after derating in a 45 um strip, so the cut is about 80% full. The strip as built
-is 45.36 um. The top's global route has not been recorded yet, so the overflow is not known. The
-placer's congestion estimate of the top is highest over ``cand_steer`` in the middle of the strip
-and along the channel between the rows.
+By hand count the busiest cut of the strip carries about 984 east-west wires. The top's global route
+counted 2,503 nets across the middle of a 45 um strip against 2,351 tracks and overflowed, so the strip
+was made 56.16 um high, after which every gcell edge stayed within its tracks (run record "Top back
+end: placement repair, scan, clock tree and global route"). The placer's congestion estimate of the top
+is highest over ``cand_steer`` in the middle of the strip and along the channel between the rows.
 
 Pins
 ----
@@ -1005,9 +1024,8 @@ for the L1, L3 and L4 paths and the port paths. The first synthesis gave 2.6% SL
 1.0% and the top 20.5% (``make signoff`` of ``1ace960``), since the top's timing repairs and ECO chose
 SLVT on the strip's long paths (``make check-slvt``). The same repairs made 336 of the top's 7,400 flops
 and clock gates LVT or SLVT, against the plan's RVT flops, because the top's flow does not bar those
-cells from repair. The clock trunk of the branch ``clock-plan`` bars them and keeps every flop RVT
-(``runs/clock_top.rst``). That change has not been taken into the main line, since it belongs with the
-trunk.
+cells from repair. The planned clock trunk bars them after placement and keeps every flop and clock gate
+RVT (section "Top clock tree").
 
 Stale-map refresh ECO
 =====================

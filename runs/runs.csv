@@ -27,8 +27,15 @@ slice ECO partial sign-off runs (runs/eco_slice.rst),2026-12-21,pf_slice,sign-of
 top routing without crosstalk buffering (runs/cell_account_top.rst),2026-12-21,oxlip_pf,GDS,0.0090,0,0.0094,,0,7279,1ace960
 slice whole sign-off in make signoff (runs/signoff_slice.rst),2026-12-21,pf_slice,SIGNOFF PASS,0.0561,0,0.0074,,0,3189,1ace960
 top whole sign-off in make signoff (runs/signoff_top.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0183,0,0.0091,,0,6976,1ace960
-top clock trunk attempt 3 (branch clock-plan; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0397,0,0.0058,,0,,1c8f38e
+top clock trunk attempt 3 (scripts not kept on f694f42; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0397,0,0.0058,,0,,f694f42
 slice whole sign-off from a fresh clone (runs/signoff_fresh_clone.rst),2026-12-21,pf_slice,SIGNOFF PASS,0.0561,0,0.0074,,0,3189,41fd623
 top whole sign-off from a fresh clone (runs/signoff_fresh_clone.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0183,0,0.0091,,0,6976,41fd623
 ECO slice whole sign-off in make signoff-eco (runs/signoff_fresh_clone.rst),2026-12-21,pf_slice_eco,SIGNOFF PASS,0.0416,0,0.0081,,0,3210,3e935f3
 ECO top whole sign-off in make signoff-eco (runs/signoff_fresh_clone.rst),2026-12-21,oxlip_pf_eco,SIGNOFF OPEN (frozen: tool),0.0183,0,0.0091,,0,6976,3e935f3
+top clock trunk attempt 4 (main flow; scripts in development not kept; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0183,0,0.0134,789,0,,d05d93a
+top clock trunk attempt 5 (main flow; scripts in development not kept; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0282,0,0.0153,735,0,,d05d93a
+top clock trunk attempt 6 (slice root on the pin; stopped after the tree; runs/clock_top.rst),2026-12-21,oxlip_pf,clock tree,0.0152,,,,,,d05d93a
+top clock trunk attempt 7 (rule at twice the spacing; scripts in development not kept; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0254,0,0.0150,,0,,d05d93a
+top clock trunk attempt 8 (slices by the aim; flat hold at FF -12.1 ps on ring inputs; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0237,0,0.0151,798,0,,ae73462
+top clock trunk attempt 9 (ring tree on its own; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0284,0,0.0155,767,0,,ac17bbb
+top whole sign-off of the trunk (attempt 9 build; levels and record failed; runs/clock_top.rst),2026-12-21,oxlip_pf,SIGNOFF FAIL (levels; record),0.0265,0,0.0150,,0,6815.7,21def38
