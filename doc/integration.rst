@@ -114,7 +114,9 @@ slice's own drop is 0.31% in its run, and the top's 1.56% on ``VDD`` and 1.48% o
 the two levels add up to under 1.9% against the specification's 3% per rail (both runs of ``make
 signoff`` of ``1ace960``). With the ECO slice (``make signoff-eco`` of ``3e935f3``), each slice draws 23.01
 mW and the block 198.9 mW; the ECO slice's own drop is 0.31% and the top's 1.56% on ``VDD`` and 1.48% on
-``VSS``, as before. A chip with another bump plan must run the top's IR check again with its own
+``VSS``, as before. The top of release 1.1, with the planned clock trunk, draws 198.3 mW with the frozen
+slices, and its drop is 1.56% on ``VDD`` and 1.48% on ``VSS`` (its whole run, ``runs/clock_top.rst``). A chip
+with another bump plan must run the top's IR check again with its own
 feed points. Signals use M1 to M7, and M8 and M9 carry only power.
 
 Clock insertion
@@ -492,8 +494,61 @@ The port budgets that each context leaves with the frozen slice, from the same r
      - +149.4
 
 Every crossing keeps at least 152 ps of setup and 40 ps of hold. With the ECO slice under the same top
-(``make flat-timing-eco``), the top's setup at SS is +9.1 ps and its hold at FF +15.4 ps, and the slices'
-+37.1 and +10.5 ps; the ECO slice's port budgets by context under this top were not tabulated.
+(``make flat-timing-eco``), the four sessions passed: setup at SS +9.1 ps at the top and +37.1 ps in the
+slices, hold at FF +15.4 and +10.5 ps. Its budgets by context:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - context
+     - in, setup SS (ps)
+     - in, hold FF (ps)
+     - out, setup SS (ps)
+     - out, hold FF (ps)
+   * - ``u_slice0``
+     - +273.5
+     - +62.0
+     - +250.7
+     - +83.4
+   * - ``u_slice1``
+     - +247.3
+     - +55.0
+     - +330.7
+     - +40.4
+   * - ``u_slice2``
+     - +169.2
+     - +67.8
+     - +377.1
+     - +41.2
+   * - ``u_slice3``
+     - +156.4
+     - +51.2
+     - +253.0
+     - +66.5
+   * - ``u_slice4``
+     - +265.6
+     - +75.7
+     - +195.8
+     - +160.8
+   * - ``u_slice5``
+     - +281.4
+     - +89.8
+     - +218.9
+     - +126.7
+   * - ``u_slice6``
+     - +159.0
+     - +72.8
+     - +169.3
+     - +119.4
+   * - ``u_slice7``
+     - +152.3
+     - +99.5
+     - +234.7
+     - +149.4
+
+Against the frozen slice under the same top, no figure moves by more than 2.1 ps.
+
 
 Scan
 ====

@@ -709,6 +709,18 @@ alone, 14.66 mW for the whole top, as the partial run of the IR record did, and 
 smaller cell area differ from the 1.0 record in ``runs/signoff.csv``. ``make signoff`` records new figures
 with ``--record``.
 
+The slice's whole run was then made in the same folder (``SIGNOFF PASS``, 29 checks, every recorded figure
+matched), and the top's whole run again, with ``--record``, in 59.5 minutes at ``-j 12``:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oxlip_pf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +26.5 ps, hold +15.0 ps, cell area 6,815.7 against 6,976.4 um2, wire 1.086e6 um, power
+198.3 mW at TT on the workload (198.4 mW for the 1.0 top), IR drop 1.56% on ``VDD`` and 1.48% on ``VSS``.
+
 The own checks of ``make signoff`` passed on the same layout, and each bad case failed: flat timing in the
 four sessions (setup at SS +9.3 ps at the top and +47.9 ps in the slices, hold at FF +15.4 and +11.1 ps),
 with the ECO slice as well (+9.1 ps and +15.4 ps at the top), the scan flush of the 27 chains with both

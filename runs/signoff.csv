@@ -4,20 +4,20 @@ oxlip_pf,bench_latency_cycles,13
 oxlip_pf,bench_prefetches_per_kcycle,4184
 oxlip_pf,bench_window_end_ns,8804
 oxlip_pf,bench_window_start_ns,3305
-oxlip_pf,cell_area_um2,6976.43
+oxlip_pf,cell_area_um2,6815.74
 oxlip_pf,core_area_um2,168301
 oxlip_pf,die_area_um2,170187
 oxlip_pf,excepted_endpoints,360
 oxlip_pf,exceptions,8
-oxlip_pf,hold_slack_ns,0.009135
+oxlip_pf,hold_slack_ns,0.015012
 oxlip_pf,max_delays_ns,1
 oxlip_pf,period_ns,1
-oxlip_pf,power_mw,198.442
+oxlip_pf,power_mw,198.278
 oxlip_pf,prefetch_rate_per_kcycle,4184
-oxlip_pf,setup_slack_ns,0.018263
+oxlip_pf,setup_slack_ns,0.026478
 oxlip_pf,synth_cells,30862
 oxlip_pf,timed_endpoints,33726
-oxlip_pf,wire_length_um,1.08448e+06
+oxlip_pf,wire_length_um,1.08599e+06
 oxlip_pf_eco,bench_demands_per_kcycle,4000
 oxlip_pf_eco,bench_latency_cycles,13
 oxlip_pf_eco,bench_prefetches_per_kcycle,4184
