@@ -508,8 +508,9 @@ than those of the earlier tables.
 
 The frozen slice's survivors 16 and 92 sit in the ring node's read data: bit 19 stuck at 0 (16) and the
 read data register's ``reg_access`` condition inverted (92). The ECO slice's seed-2 run caught both with
-``refresh``, whose ``STATUS`` read during a burst the frozen design's bench does not have. They stay open
-for the frozen slice and were not looked at further here. Survivor 29 is the one kept above.
+``refresh``, whose ``STATUS`` read during a burst the frozen design's bench does not have. The frozen
+slice's status run now catches both (section "Status run and mutants 16 and 92"). Survivor 29 is the one
+kept above.
 
 The first run of the ECO slice's seed-2 check failed coverage, because the bench then printed a summary
 after ``BENCH PASS`` on its last line and the check takes only ``BENCH PASS``. The summary now comes first.
@@ -519,3 +520,58 @@ their coverage and mutant checks were not run with it. The run sees the head onl
 pool. The second round of grants in the drain does not show at the ports, and its order rests on the
 hot bank's rate of one lookup every two cycles. A head in another place would move the rounds' order and
 fail them rather than pass.
+
+Status run and mutants 16 and 92
+--------------------------------
+
+The frozen slice's seed-2 survivors 16 (bit 19 of the ring node's read data stuck at 0) and 92 (the read
+data register's ``reg_access`` condition inverted) needed a ``STATUS`` read while a bank queue holds 8 to
+15 or 24 to 31 entries, which no run of the frozen design's bench makes. The frozen slice's configuration
+now runs ``tb/oxlip_pf_status_tb.sv`` (``status_burst``) beside the design's bench. It turns candidates
+off, sends 16 demands to each bank of slice 0 from all four lanes in eight cycles, and reads slice 0's
+``STATUS`` during the drain. The read's core edge must be known for the expected counts, so the bench
+stops the core clock while the read travels to the node and starts it again once the request is raised.
+The two-flop synchronizer then makes the third core edge the read's edge. The expected value comes from a
+queue model in the bench built on the plan's pipeline table (four edges from the handshake to the queue
+write), the bank's start rule and the bank order, and the model fails the run where the order between the
+banks would be free. Two bursts are read, bank 1 first (12 and 11 waiting, ``0x000b0c01``) and bank 0
+first (12 and 9, ``0x00090c01``), each compared in all 32 bits, then ``STATUS`` idle and ``LOOKUPS`` at 64.
+
+.. code-block:: sh
+
+   signoff run signoff/pf_slice.toml --only bench,coverage,mutants -j 4 --seed 2 --out build/signoff/status-seed2
+   signoff run signoff/pf_slice.toml --only bench,coverage,mutants -j 4 --out build/signoff/status-own
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 16 14 16
+
+   * - draw
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+     - lines, branches
+     - check time (mutants, coverage)
+   * - seed 2
+     - 96.7% (29 of 30)
+     - 100% (20 of 20)
+     - 29
+     - 99.6%, 99.2%
+     - 812 s, 668 s
+   * - own
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+     - 96, 100, 101
+     - 99.6%, 99.2%
+     - 904 s, 733 s
+
+Both runs were on the bench of this change. In the seed-2 draw ``oxlip_pf_status_tb.test=status_burst``
+caught 16 and 92 and no other mutant first. The own draw is unchanged. Two scratch copies of the RTL, one
+with each mutation, failed the run: the first burst's ``STATUS`` read ``0x00030c01`` (16) and
+``0x00050601`` (92) against ``0x000b0c01``.
+
+Limits of the run: the expected counts rest on the pipeline table and the synchronizer rule, and no view
+inside the slice confirms them. The interface specification neither allows nor excludes a stopped core
+clock, which only the bench uses. One slice is read, at one point of each burst, and the candidate field
+only at 0. The ECO slice and the tops do not run it; the ECO slice's ``refresh`` run already catches both
+mutants there.

@@ -67,3 +67,11 @@ top = "oxlip_pf_head_tb"
 files = ["rtl/cand_steer.sv", "rtl/chan_port.sv", "rtl/dmd_ingress.sv", "rtl/oxlip_pf.sv", "rtl/ring_head.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv", "tb/pf_tb_ref.sv", "tb/oxlip_pf_head_tb.sv"]
 plusargs = ["+test=head_lane"]
 timescale = "1ns/1ps"
+
+# The status run reads slice 0's STATUS while a burst of demands waits in both banks, with the core clock held
+# until the read's request is raised so that the read's edge and the expected queue counts are known.
+[[extra_bench]]
+top = "oxlip_pf_status_tb"
+files = ["rtl/cand_steer.sv", "rtl/chan_port.sv", "rtl/dmd_ingress.sv", "rtl/oxlip_pf.sv", "rtl/ring_head.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv", "tb/pf_tb_ref.sv", "tb/oxlip_pf_status_tb.sv"]
+plusargs = ["+test=status_burst"]
+timescale = "1ns/1ps"
