@@ -115,7 +115,8 @@ the two levels add up to under 1.9% against the specification's 3% per rail (bot
 signoff`` of ``1ace960``). With the ECO slice (``make signoff-eco`` of ``3e935f3``), each slice draws 23.01
 mW and the block 198.9 mW; the ECO slice's own drop is 0.31% and the top's 1.56% on ``VDD`` and 1.48% on
 ``VSS``, as before. The top of release 1.1, with the planned clock trunk, draws 198.3 mW with the frozen
-slices, and its drop is 1.56% on ``VDD`` and 1.48% on ``VSS`` (its whole run, ``runs/clock_top.rst``). A chip
+slices and 198.7 mW with the ECO slices, and its drop is 1.56% on ``VDD`` and 1.48% on ``VSS`` with either
+(the whole runs of ``make signoff`` of ``a98a372``, ``runs/signoff_release_1_1.rst``). A chip
 with another bump plan must run the top's IR check again with its own
 feed points. Signals use M1 to M7, and M8 and M9 carry only power.
 
@@ -404,7 +405,9 @@ Release 1.1 top
 
 The top of release 1.1 runs ``core_clk`` on the planned trunk (specification, "Top clock tree"). Its
 flat timing with the frozen slice, from ``make flat-timing`` on the routed top of attempt 9 of the run
-record "Top clock trunk: a planned trunk against the stock tree":
+record "Top clock trunk: a planned trunk against the stock tree". ``make signoff`` of ``a98a372`` rebuilt
+that layout byte for byte from a fresh clone, and its own checks gave the same worst figures
+(``runs/signoff_release_1_1.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -40,3 +40,4 @@ top clock trunk attempt 8 (slices by the aim; flat hold at FF -12.1 ps on ring i
 top clock trunk attempt 9 (ring tree on its own; runs/clock_top.rst),2026-12-21,oxlip_pf,GDS,0.0284,0,0.0155,767,0,,ac17bbb
 top whole sign-off of the trunk (attempt 9 build; levels and record failed; runs/clock_top.rst),2026-12-21,oxlip_pf,SIGNOFF FAIL (levels; record),0.0265,0,0.0150,,0,6815.7,21def38
 top whole sign-off of the trunk after the slice's run (attempt 9 build; --record; runs/clock_top.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0265,0,0.0150,,0,6815.7,21def38
+release 1.1 fresh-clone make signoff (frozen levels and ECO in one call; runs/signoff_release_1_1.rst),2026-12-22,oxlip_pf,SIGNOFF PASS (ECO top SIGNOFF OPEN on frozen),0.0265,0,0.0150,,0,6815.7,a98a372

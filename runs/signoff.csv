@@ -23,20 +23,20 @@ oxlip_pf_eco,bench_latency_cycles,13
 oxlip_pf_eco,bench_prefetches_per_kcycle,4184
 oxlip_pf_eco,bench_window_end_ns,8804
 oxlip_pf_eco,bench_window_start_ns,3305
-oxlip_pf_eco,cell_area_um2,6976.43
+oxlip_pf_eco,cell_area_um2,6815.74
 oxlip_pf_eco,core_area_um2,168301
 oxlip_pf_eco,die_area_um2,170187
 oxlip_pf_eco,excepted_endpoints,360
 oxlip_pf_eco,exceptions,8
-oxlip_pf_eco,hold_slack_ns,0.009135
+oxlip_pf_eco,hold_slack_ns,0.015012
 oxlip_pf_eco,max_delays_ns,1
 oxlip_pf_eco,period_ns,1
-oxlip_pf_eco,power_mw,198.877
+oxlip_pf_eco,power_mw,198.714
 oxlip_pf_eco,prefetch_rate_per_kcycle,4184
-oxlip_pf_eco,setup_slack_ns,0.018263
+oxlip_pf_eco,setup_slack_ns,0.026478
 oxlip_pf_eco,synth_cells,30862
 oxlip_pf_eco,timed_endpoints,33726
-oxlip_pf_eco,wire_length_um,1.08448e+06
+oxlip_pf_eco,wire_length_um,1.08599e+06
 pf_slice,bench_demands_per_kcycle,4000
 pf_slice,bench_latency_cycles,13
 pf_slice,bench_prefetches_per_kcycle,4184
