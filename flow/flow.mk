@@ -65,7 +65,8 @@ $(SLICE_RESULTS)/2_floorplan.def: $(call content_stamp,slice-floorplan)
 	! grep -E '$(SDC_UNMATCHED)' $(SLICE_LOGS)/1_synth.log
 	. $(SLICE_RESULTS)/floorplan.vars && export DIE_AREA CORE_AREA && $(SLICE_FLOW) do-floorplan
 
-STAMP_FILES_slice-place = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl
+STAMP_FILES_slice-place = tools/pnr.mk flow/pf_slice/config.mk flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl \
+  flow/scripts/spare_cells.tcl
 $(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def $(call content_stamp,slice-place)
 	$(SLICE_FLOW) do-place
 
@@ -172,7 +173,7 @@ $(TOP_RESULTS)/2_floorplan.def: $(call content_stamp,top-floorplan)
 	  $(TOP_FLOW) do-floorplan
 
 STAMP_FILES_top-place = tools/pnr.mk flow/oxlip_pf/config.mk flow/scripts/top_regions.tcl flow/scripts/place_done.tcl \
-  flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_repair.tcl
+  flow/scripts/spare_cells.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_repair.tcl
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/2_floorplan.def $(call content_stamp,top-place)
 	$(TOP_FLOW) do-place
 

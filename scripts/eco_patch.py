@@ -13,6 +13,7 @@ TRIES = 4                   # candidate functions simulated for each routed net
 TAP_LOADS = 6               # new loads in one bank that a reused routed net takes through a buffer
 HELD = {"scan_en": 0}       # ports at a constant in the functional mode
 SKIPPED_OUTPUTS = re.compile(r"^scan_out\[")
+SPARE = re.compile(r"^spare_[0-9]+_")  # spare cells of the base layers, never part of a plan
 REGION_OF_BANK = {"u_lookup.u_tag0.": 0, "u_lookup.u_tag1.": 1}
 
 
@@ -347,6 +348,8 @@ class Model:
         self.gates = []                   # combinational insts
         missing = set()
         for name, (master, pins) in netlist.insts.items():
+            if SPARE.match(name):
+                continue
             cell = cells.get(master)
             if cell is None:
                 if pins:

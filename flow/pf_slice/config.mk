@@ -43,6 +43,15 @@ export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_done.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
+# SPARE CELLS
+# Twelve groups over the rows between the SRAM columns, each of 17 spare cells and a tie cell. The mix, the
+# count and the reach limit are derived in the specification's section on spare cells.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_GROUP = SDFHx1 2 XOR2x1 1 XNOR2x1 1 AO22x1 2 AO21x1 1 OA21x2 1 NAND2x1 1 NOR2x1 1 AND2x2 2 OR2x2 1 \
+  INVx1 2 BUFx2 2
+export SPARE_LATTICE = core 3 4
+export SPARE_REACH = 60
+
 # CORNERS
 # Every step from the floorplan on times and repairs the slow and the fast corner together. The SRAM views
 # are typical only and serve both.

@@ -1,3 +1,11 @@
+# SPARE FLOPS
+# The tree builder has clocked them. From here on no repair may resize or remove them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^spare_[0-9]+_} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 set block [ord::get_db_block]
 
 # Follows a clock net back to its port. Returns the port's name, or "" where a clock gate or anything other

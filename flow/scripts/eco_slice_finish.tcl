@@ -66,7 +66,11 @@ foreach net [$block getNets] {
     lappend fixed_nets $net
   }
 }
+set kept_before {}
 foreach object [concat $fixed_insts $fixed_nets] {
+  if { [$object isDoNotTouch] } {
+    lappend kept_before $object
+  }
   $object setDoNotTouch 1
 }
 
@@ -108,6 +112,9 @@ if { [lindex $before 1] < $::env(ECO_HOLD_MARGIN) } {
 
 foreach object [concat $fixed_insts $fixed_nets] {
   $object setDoNotTouch 0
+}
+foreach object $kept_before {
+  $object setDoNotTouch 1
 }
 
 set touched {}

@@ -1,3 +1,11 @@
+# SPARE FLOPS
+# The tree builder has clocked them. From here on no repair may resize or remove them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^spare_[0-9]+_} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # CONSTRAINTS AGAINST THE BUILT TREE
 # Port delays now count from the mean clock arrival at the top's registers, so the SDC is read again.
 set ::clock_tree_built 1
