@@ -17,31 +17,49 @@ set row_height [expr { [$site getHeight] / double($dbu) }]
 # SLICE PITCH
 # Slice origins step on a grid of 0.432 um across (sites and M5 tracks) and 2.16 um up (rows and M4 tracks),
 # so every copy keeps its pins on the top's tracks. The pitch is rounded down, which keeps each channel
-# within its limit.
-set x_grid 0.432
-set y_grid 2.16
-set pitch_x [expr { floor(($slice_width + $::env(TOP_CHANNEL)) / $x_grid) * $x_grid }]
-set pitch_y [expr { floor(($slice_height + $::env(TOP_CHANNEL)) / $y_grid) * $y_grid }]
-set first_x [expr { ceil($::env(TOP_WEST_COLUMN) / $x_grid) * $x_grid }]
-set first_y [expr { ceil($::env(TOP_STRIP_HEIGHT) / $y_grid) * $y_grid }]
+# within its limit. Sizes are whole database units from here on, since rounding in microns once put the die
+# a grid step wider than twice its height.
+proc units { microns } {
+  return [expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+proc round_up { length step } {
+  return [expr { ($length + $step - 1) / $step * $step }]
+}
+proc round_down { length step } {
+  return [expr { $length / $step * $step }]
+}
+set x_grid [units 0.432]
+set y_grid [units 2.16]
+set slice_x [units $slice_width]
+set slice_y [units $slice_height]
+set pitch_x [round_down [expr { $slice_x + [units $::env(TOP_CHANNEL)] }] $x_grid]
+set pitch_y [round_down [expr { $slice_y + [units $::env(TOP_CHANNEL)] }] $y_grid]
+set first_x [round_up [units $::env(TOP_WEST_COLUMN)] $x_grid]
+set first_y [round_up [units $::env(TOP_STRIP_HEIGHT)] $y_grid]
 
 # DIE
 # The upper row ends one row height below the north edge, and the width follows from the aspect ratio.
-set margin 1.08
-set die_height [expr { $first_y + $pitch_y + $slice_height + $margin }]
-set die_height [expr { ceil($die_height / $y_grid) * $y_grid }]
-set die_width [expr { ceil($::env(TOP_ASPECT) * $die_height / $x_grid) * $x_grid }]
-set array_east [expr { $first_x + 3 * $pitch_x + $slice_width }]
+set margin [units 1.08]
+set die_height [round_up [expr { $first_y + $pitch_y + $slice_y + $margin }] $y_grid]
+set die_width [round_up [expr { $::env(TOP_ASPECT) * $die_height }] $x_grid]
+set array_east [expr { $first_x + 3 * $pitch_x + $slice_x }]
 if { $array_east > $die_width - $margin } {
-  utl::error FLW 971 [format "Four slices end at %.3f um, beyond a die of %.3f um" $array_east $die_width]
+  utl::error FLW 971 [format "Four slices end at %.3f um, beyond a die of %.3f um" \
+    [expr { $array_east / double($dbu) }] [expr { $die_width / double($dbu) }]]
+}
+if { $die_width != $::env(TOP_ASPECT) * $die_height } {
+  utl::error FLW 973 "A die of $die_width x $die_height units is not $::env(TOP_ASPECT) times as wide as tall"
 }
 
+proc microns { units } {
+  return [format %.3f [expr { $units / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
+}
 set sizes [open $::env(RESULTS_DIR)/floorplan.vars w]
-puts $sizes [format "DIE_AREA='0 0 %.3f %.3f'" $die_width $die_height]
-puts $sizes [format "CORE_AREA='%.3f %.3f %.3f %.3f'" $margin $margin [expr { $die_width - $margin }] \
-  [expr { $die_height - $margin }]]
-puts $sizes [format "TOP_SLICE_ORIGIN='%.3f %.3f'" $first_x $first_y]
-puts $sizes [format "TOP_SLICE_PITCH='%.3f %.3f'" $pitch_x $pitch_y]
+puts $sizes "DIE_AREA='0 0 [microns $die_width] [microns $die_height]'"
+puts $sizes "CORE_AREA='[microns $margin] [microns $margin] [microns [expr { $die_width - $margin }]]\
+  [microns [expr { $die_height - $margin }]]'"
+puts $sizes "TOP_SLICE_ORIGIN='[microns $first_x] [microns $first_y]'"
+puts $sizes "TOP_SLICE_PITCH='[microns $pitch_x] [microns $pitch_y]'"
 close $sizes
-utl::info FLW 972 [format "Die %.3f x %.3f um, slices from (%.3f, %.3f) at a pitch of %.3f x %.3f um" \
-  $die_width $die_height $first_x $first_y $pitch_x $pitch_y]
+utl::info FLW 972 "Die [microns $die_width] x [microns $die_height] um, slices from ([microns $first_x],\
+  [microns $first_y]) at a pitch of [microns $pitch_x] x [microns $pitch_y] um"
