@@ -61,7 +61,8 @@ early-top: $(BUILD)/synth/oxlip_pf/oxlip_pf.v
 	signoff run signoff/oxlip_pf.toml --early $< --out $(BUILD)/signoff/early-oxlip_pf
 
 # FLOORPLAN CHECK ON A BAD INPUT
-# A copy of the placed slice with dmd_valid[0] moved to the north edge must fail the floorplan check.
+# A copy of the placed slice with dmd_valid[0] moved to the north edge, and one with a spare tie cell moved into
+# the ECO room, must each fail the floorplan check.
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(SLICE_RESULTS)/3_place.def
 	@mkdir -p $(BUILD)/ci
@@ -73,6 +74,25 @@ check-floorplan-bad: $(SLICE_RESULTS)/3_place.def
 	  FLOORPLAN_DEF=$(BUILD)/ci/pf_slice_pin_north.def > $(BUILD)/ci/check_bad.log 2>&1; then \
 	  echo "the floorplan check passed a pin on the north edge"; exit 1; fi
 	grep -E 'FAIL +south_pins' $(BUILD)/ci/check_bad.log
+	awk '/^ *- spare_00_tielo / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 30024 12150 )") } { print }' \
+	  $< > $(BUILD)/ci/pf_slice_spare_in_room.def
+	! cmp -s $< $(BUILD)/ci/pf_slice_spare_in_room.def
+	if $(MAKE) --no-print-directory check-floorplan-slice-def \
+	  FLOORPLAN_DEF=$(BUILD)/ci/pf_slice_spare_in_room.def > $(BUILD)/ci/check_spare_bad.log 2>&1; then \
+	  echo "the floorplan check passed a spare cell in the ECO room"; exit 1; fi
+	grep -E 'FAIL +spare_places .*spare_00_tielo in eco_keepout_0' $(BUILD)/ci/check_spare_bad.log
+
+# A copy of the placed top one grid step wider than twice its height, the outline of release 1.1, must fail.
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(TOP_RESULTS)/3_place.def
+	@mkdir -p $(BUILD)/checks
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 ) ( 583200 291600 )/DIEAREA ( 0 0 ) ( 583632 291600 )/' $< \
+	  > $(BUILD)/checks/oxlip_pf_wide.def
+	! cmp -s $< $(BUILD)/checks/oxlip_pf_wide.def
+	if LEVEL=oxlip_pf DEF=$(BUILD)/checks/oxlip_pf_wide.def CONFIG=flow/oxlip_pf/config.mk \
+	  LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/checks/floorplan_wide.log 2>&1; then echo "the floorplan check passed a die wider than 2:1"; exit 1; fi
+	grep -E '^FAIL +die_outline +die 583.632 x 291.600' $(BUILD)/checks/floorplan_wide.log
 
 .PHONY: check-floorplan-slice-def
 check-floorplan-slice-def:
@@ -137,7 +157,7 @@ flat-timing-eco: views-slice-eco gds-top-eco
 
 own-checks: gds-top
 	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
-	  check-floorplan check-floorplan-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
+	  check-floorplan check-floorplan-bad check-floorplan-top-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
 	  check-clock-top check-clock-top-bad check-trunk-ndr check-trunk-ndr-bad
 
 # CONTINUOUS INTEGRATION

@@ -21,6 +21,9 @@ proc read_settings { path } {
   set settings {}
   set file [open $path]
   while { [gets $file line] >= 0 } {
+    while { [string index $line end] == "\\" && [gets $file next] >= 0 } {
+      set line "[string range $line 0 end-1] [string trim $next]"
+    }
     if { [regexp {^export\s+([A-Z_0-9]+)\s*\??=\s*(.*)$} $line -> name value] } {
       dict set settings $name [string trim $value]
     }
@@ -119,6 +122,9 @@ proc check_scan { block chains } {
   set scan_flops {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if { [is_spare $inst] } {
+      continue
+    }
     if { [string match SDF* $name] } {
       lappend scan_flops $inst
     } elseif { [regexp {^(DFF|DHL|DLL)} $name] && ![string match *stage1_q* [$inst getName]] } {
@@ -449,6 +455,211 @@ proc check_slice { block settings } {
   check_layers $block $settings M6 M6
 }
 
+# SPARE CELLS
+# Spare groups are named spare_NN_KIND_K, each with one tie cell spare_NN_tielo.
+proc is_spare { inst } {
+  return [regexp {^spare_[0-9]+_} [$inst getName]]
+}
+
+proc box_contains { box x y } {
+  lassign $box west south east north
+  return [expr { $x >= $west && $x <= $east && $y >= $south && $y <= $north }]
+}
+
+proc boxes_overlap { box inst_box } {
+  lassign $box west south east north
+  return [expr { [$inst_box xMin] < $east && [$inst_box xMax] > $west && [$inst_box yMin] < $north \
+    && [$inst_box yMax] > $south }]
+}
+
+proc check_spares { block settings } {
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Kinds and count
+  set expected_kinds [dict create TIELOx1_ASAP7_75t_R 1]
+  foreach { master count } [setting $settings SPARE_GROUP] {
+    dict incr expected_kinds ${master}_ASAP7_75t_R $count
+  }
+  set expected_groups 0
+  foreach { area columns rows } [setting $settings SPARE_LATTICE] {
+    incr expected_groups [expr { $columns * $rows }]
+  }
+  set groups [dict create]
+  set design_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [is_spare $inst] } {
+      regexp {^spare_([0-9]+)_} [$inst getName] -> index
+      dict lappend groups $index $inst
+    } elseif { [$master getType] == "CORE" && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend design_cells $inst
+    }
+  }
+  set faults {}
+  dict for { index insts } $groups {
+    set kinds [dict create]
+    foreach inst $insts {
+      dict incr kinds [[$inst getMaster] getName]
+    }
+    foreach kind [lsort -unique [concat [dict keys $kinds] [dict keys $expected_kinds]]] {
+      set have [expr { [dict exists $kinds $kind] ? [dict get $kinds $kind] : 0 }]
+      set want [expr { [dict exists $expected_kinds $kind] ? [dict get $expected_kinds $kind] : 0 }]
+      if { $have != $want } {
+        lappend faults "group $index has $have $kind, $want expected"
+      }
+    }
+  }
+  set spare_count [tcl::mathop::+ 0 {*}[lmap insts [dict values $groups] { llength $insts }]]
+  set share [expr { [llength $design_cells] ? 100.0 * $spare_count / [llength $design_cells] : 0 }]
+  check spare_count [expr { [dict size $groups] == $expected_groups && ![llength $faults] && $share <= 2.0 }] \
+    [expr { [llength $faults] ? [lrange $faults 0 4] : [format "%d groups of %d cells, %d spare cells, %.2f%%\
+      of %d standard cells (%d groups expected, at most 2%%)" [dict size $groups] \
+      [tcl::mathop::+ {*}[dict values $expected_kinds]] $spare_count $share [llength $design_cells] $expected_groups] }]
+
+  # Tie-offs
+  # Every input is on its group's tie net, a flop's clock on the core clock, and every output is open.
+  set faults {}
+  dict for { index insts } $groups {
+    set tie_net "NULL"
+    foreach inst $insts {
+      if { [string match TIELO* [[$inst getMaster] getName]] } {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    if { $tie_net == "NULL" } {
+      lappend faults "group $index has no driven tie net"
+      continue
+    }
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getSigType] in { POWER GROUND } } {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[$mterm getName]"
+        if { [$mterm getIoType] == "OUTPUT" } {
+          if { [string match TIELO* [[$inst getMaster] getName]] } {
+            continue
+          }
+          if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+            lappend faults "$pin drives [$net getName]"
+          }
+        } elseif { [$mterm getName] == "CLK" } {
+          if { $net == "NULL" || [clock_port $net] != "core_clk" } {
+            lappend faults "$pin is not on core_clk"
+          }
+        } elseif { $net == "NULL" || [$net getId] != [$tie_net getId] } {
+          lappend faults "$pin is not on the group's tie net"
+        }
+      }
+    }
+  }
+  check spare_ties [expr { ![llength $faults] && [dict size $groups] }] \
+    [expr { [llength $faults] ? [lrange $faults 0 4] : "every input on its group's tie cell or on core_clk, every output open" }]
+
+  # Places
+  # None in an exclusive region, a macro's halo or between the slices, or in a row of the clock trunk.
+  set keepouts {}
+  foreach region [$block getRegions] {
+    if { [$region getRegionType] == "EXCLUSIVE" } {
+      foreach box [$region getBoundaries] {
+        lappend keepouts [list "[$region getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+  set halo_x [expr { round([setting $settings MACRO_ROWS_HALO_X] * $dbu) }]
+  set halo_y [expr { round([setting $settings MACRO_ROWS_HALO_Y] * $dbu) }]
+  set slice_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      set name [expr { [[$inst getMaster] getName] == "pf_slice" ? "slice" : "halo" }]
+      lappend keepouts [list "[$inst getName] $name" [list [expr { [$box xMin] - $halo_x }] \
+        [expr { [$box yMin] - $halo_y }] [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]]
+      if { $name == "slice" } {
+        lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if { [llength $slice_boxes] } {
+    set array [lindex $slice_boxes 0]
+    foreach box $slice_boxes {
+      lassign $array west south east north
+      lassign $box box_west box_south box_east box_north
+      set array [list [expr { min($west, $box_west) }] [expr { min($south, $box_south) }] \
+        [expr { max($east, $box_east) }] [expr { max($north, $box_north) }]]
+    }
+    lappend keepouts [list "channels between slices" $array]
+  }
+  set trunk_rows [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^clk_(trunk_|tap_|gate_tap_)} [$inst getName]] } {
+      dict set trunk_rows [[$inst getBBox] yMin] [$inst getName]
+    }
+  }
+  set faults {}
+  dict for { index insts } $groups {
+    foreach inst $insts {
+      set box [$inst getBBox]
+      foreach entry $keepouts {
+        lassign $entry name keepout
+        if { [boxes_overlap $keepout $box] } {
+          lappend faults "[$inst getName] in $name"
+        }
+      }
+      if { [dict exists $trunk_rows [$box yMin]] } {
+        lappend faults "[$inst getName] in the row of [dict get $trunk_rows [$box yMin]]"
+      }
+    }
+  }
+  check spare_places [expr { ![llength $faults] && [dict size $groups] }] \
+    [expr { [llength $faults] ? [lrange $faults 0 4] : "no spare in an exclusive region, a macro halo,\
+      the channels between slices or a trunk row ([dict size $trunk_rows] trunk rows)" }]
+
+  # Reach
+  # Manhattan distance from each standard cell to the centre of its nearest group, with a limit of its own
+  # for cells between the slices.
+  set centres {}
+  dict for { index insts } $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    lappend centres [list [expr { $sum_x / [llength $insts] }] [expr { $sum_y / [llength $insts] }]]
+  }
+  set worst [dict create area 0.0 channel 0.0]
+  set worst_cell [dict create area "" channel ""]
+  foreach inst $design_cells {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    set nearest inf
+    foreach centre $centres {
+      set nearest [expr { min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])) }]
+    }
+    set kind [expr { [info exists array] && [box_contains $array $x $y] ? "channel" : "area" }]
+    if { $nearest > [dict get $worst $kind] } {
+      dict set worst $kind $nearest
+      dict set worst_cell $kind [$inst getName]
+    }
+  }
+  set reach [expr { [dict get $worst area] / $dbu }]
+  set limit [setting $settings SPARE_REACH]
+  check spare_reach [expr { [llength $centres] && $reach <= $limit }] \
+    [format "farthest standard cell %.1f um from a group (%s), limit %s um" $reach [dict get $worst_cell area] $limit]
+  if { [info exists array] } {
+    set reach [expr { [dict get $worst channel] / $dbu }]
+    set limit [setting $settings SPARE_CHANNEL_REACH]
+    check spare_channel_reach [expr { [llength $centres] && $reach <= $limit }] \
+      [format "farthest cell between the slices %.1f um from a group (%s), limit %s um" $reach \
+        [dict get $worst_cell channel] $limit]
+  }
+}
+
 # PIN ORDER
 # The order of each edge is read from the "Pin order" tables of the interface specification. A row gives a
 # range of pins and their order in one of a few fixed phrasings. Any other phrasing, or a row whose pins do
@@ -659,6 +870,12 @@ proc check_order { name actual expected direction } {
 proc check_top { block settings } {
   set die [$block getDieArea]
 
+  # Outline
+  set aspect [setting $settings TOP_ASPECT]
+  check die_outline [expr { [$die dx] == $aspect * [$die dy] }] \
+    [format "die %.3f x %.3f um, %s times as wide as tall exactly (%d and %d database units)" \
+      [microns [$die dx]] [microns [$die dy]] $aspect [$die dx] [$die dy]]
+
   # Pins
   set south {}
   set west {}
@@ -764,8 +981,8 @@ if { [catch {
   set settings [read_settings $::env(CONFIG)]
   puts "Floorplan check of $::env(LEVEL) in $::env(DEF)"
   switch $::env(LEVEL) {
-    pf_slice { check_slice $block $settings }
-    oxlip_pf { check_top $block $settings }
+    pf_slice { check_slice $block $settings ; check_spares $block $settings }
+    oxlip_pf { check_top $block $settings ; check_spares $block $settings }
     default { error "unknown level $::env(LEVEL)" }
   }
 } error] } {
