@@ -38,8 +38,9 @@ if { [llength $slices] } {
 }
 
 # FORBIDDEN BOXES
-# A group keeps clear of the exclusive regions (the ECO room), of the macros with their halos, and at the top
-# of the planned clock trunk's rows and cells, whose places the trunk script takes from the same floorplan.
+# A group keeps clear of the exclusive regions (the ECO room), of the macros with their halos (4.32 um, more
+# than either level's halo), and at the top of the planned clock trunk's rows and cells, whose places the
+# trunk script takes from the same floorplan.
 set margin [expr { round(2.16 * $dbu) }]
 set ::spare_forbidden {}
 foreach region [$block getRegions] {
@@ -50,13 +51,11 @@ foreach region [$block getRegions] {
     }
   }
 }
-set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) + $margin }]
-set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * $dbu) + $margin }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    lappend ::spare_forbidden [list [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
-      [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+    lappend ::spare_forbidden [list [expr { [$box xMin] - 2 * $margin }] [expr { [$box yMin] - 2 * $margin }] \
+      [expr { [$box xMax] + 2 * $margin }] [expr { [$box yMax] + 2 * $margin }]]
   }
 }
 if { [info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "trunk" } {
