@@ -141,3 +141,32 @@ for { set index 1 } { $index < [llength $lower] } { incr index } {
   }
 }
 utl::info FLW 1003 "Blocked [expr { [llength $lower] - 1 }] channels between the lower slices, removing $removed taps"
+
+# CHANNELS BETWEEN THE UPPER SLICES
+# They lead to no pin, since every slice pin is on a south edge, and the placer had put reset registers and
+# repair buffers in them, up to 200 um from the nearest spare group. They are blocked up to the core's north
+# edge, with their taps, as the lower channels are.
+set upper {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "pf_slice" && [[$inst getBBox] yMin] > $strip_north } {
+    lappend upper [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+  }
+}
+set upper [lsort -integer -index 0 $upper]
+set removed 0
+for { set index 1 } { $index < [llength $upper] } { incr index } {
+  lassign [lindex $upper [expr { $index - 1 }]] - channel_west
+  lassign [lindex $upper $index] channel_east - channel_south
+  odb::dbBlockage_create $block $channel_west $channel_south $channel_east [$core yMax]
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] && [[$inst getMaster] getType] in { CORE_WELLTAP ENDCAP ENDCAP_LEFT ENDCAP_RIGHT } } {
+      set box [$inst getBBox]
+      if { [$box xMax] > $channel_west && [$box xMin] < $channel_east && [$box yMax] > $channel_south \
+        && [$box yMin] < [$core yMax] } {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 1005 "Blocked [expr { [llength $upper] - 1 }] channels between the upper slices, removing $removed taps"
