@@ -134,7 +134,7 @@ signoff-top-eco: gds-top-eco | signoff-slice-eco
 	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
 own-checks-eco: views-slice-eco gds-top-eco
 	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad scan-sim-top-eco scan-sim-top-eco-bad eco-plan-bad \
-	  check-slvt-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad eco-clear-equiv eco-clear-equiv-bad
+	  check-slvt-slice-eco check-spares-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad eco-clear-equiv eco-clear-equiv-bad
 # The ECO does not edit the top, so its DEF must equal the frozen top's byte for byte. The sign-off's frozen
 # check refuses a start equal to the final layout (signoff/pending), so this comparison stands in for it.
 .PHONY: check-eco-top-unchanged check-eco-top-unchanged-bad
@@ -157,7 +157,7 @@ flat-timing-eco: views-slice-eco gds-top-eco
 
 own-checks: gds-top
 	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
-	  check-floorplan check-floorplan-bad check-floorplan-top-bad check-routed-top check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
+	  check-floorplan check-floorplan-bad check-floorplan-top-bad check-routed-top check-spares-slice check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
 	  check-clock-top check-clock-top-bad check-trunk-ndr check-trunk-ndr-bad
 
 # CONTINUOUS INTEGRATION

@@ -248,21 +248,31 @@ $(TOP_REPORTS)/%_clock_figures.rpt: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_
 # PICTURES
 # The placed layouts are drawn by OpenROAD from their DEF, since it can't read the router's database. The slice
 # shows its keep-out regions; the top's unit regions would hide its cells.
-$(PNR_DIR)/pf_slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/scripts/picture.tcl
+$(PNR_DIR)/pf_slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/scripts/picture.tcl flow/scripts/picture_spares.tcl
 	LEFS="$(PNR_TECH_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
-$(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/picture.tcl
+$(PNR_DIR)/oxlip_pf_placed.png: $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/picture.tcl \
+  flow/scripts/picture_spares.tcl
 	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" \
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_placed.png=_rudy.png) SHOW_REGIONS=false QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+$(PNR_DIR)/pf_slice_routed.png: $(SLICE_RESULTS)/6_final.def flow/scripts/picture.tcl flow/scripts/picture_spares.tcl
+	LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_routed.png=_routed_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+.PHONY: picture-slice
+picture-slice: $(PNR_DIR)/pf_slice_routed.png
 
 # The congestion map draws the router's report after its last repair at global route.
 $(PNR_DIR)/oxlip_pf_grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_congestion_map.tcl
 	SLICE_LEF=$(SLICE_VIEWS)/pf_slice.lef tclsh flow/scripts/top_congestion_map.tcl \
 	  $(TOP_REPORTS)/congestion_post_recover_power.rpt $(TOP_RESULTS)/5_1_grt.def $@
-$(PNR_DIR)/oxlip_pf_routed.png: $(TOP_RESULTS)/6_final.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl
+$(PNR_DIR)/oxlip_pf_routed.png: $(TOP_RESULTS)/6_final.def $(SLICE_VIEWS)/pf_slice.lef flow/scripts/top_picture.tcl \
+  flow/scripts/picture_spares.tcl
 	LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" DEF=$< IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/top_picture.tcl
 
@@ -273,6 +283,14 @@ check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
 	LEVEL=pf_slice DEF=$< CONFIG=flow/pf_slice/config.mk LEFS="$(PNR_TECH_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+# The routed slices hold the same spares, frozen and after the ECO.
+.PHONY: check-spares-slice check-spares-slice-eco
+check-spares-slice:
+	LEVEL=pf_slice DEF=$(CHECK_SLICE_DEF) CHECK_PARTS=spares CONFIG=flow/pf_slice/config.mk LEFS="$(PNR_TECH_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+check-spares-slice-eco: views-slice-eco
+	$(MAKE) --no-print-directory check-spares-slice CHECK_SLICE_DEF=$(ECO_SLICE_RESULTS)/6_final.def
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	LEVEL=oxlip_pf DEF=$< CONFIG=flow/oxlip_pf/config.mk LEFS="$(PNR_TECH_LEFS) $(SLICE_VIEWS)/pf_slice.lef" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
@@ -360,7 +378,8 @@ $(eval $(call slice_view_rules,$(ECO_SLICE_VIEWS),$(ECO_SLICE_RESULTS),$$(ECO_SL
 # beside the tag SRAMs.
 .PHONY: picture-slice-eco
 picture-slice-eco: $(ECO_PNR_DIR)/pf_slice_eco_routed.png
-$(ECO_PNR_DIR)/pf_slice_eco_routed.png: $(ECO_SLICE_RESULTS)/6_final.def flow/scripts/picture.tcl
+$(ECO_PNR_DIR)/pf_slice_eco_routed.png: $(ECO_SLICE_RESULTS)/6_final.def flow/scripts/picture.tcl \
+  flow/scripts/picture_spares.tcl
 	LEFS="$(PNR_TECH_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(@:_routed.png=_rudy.png) SHOW_REGIONS=true QT_QPA_PLATFORM=offscreen \

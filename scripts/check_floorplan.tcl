@@ -980,10 +980,15 @@ if { [catch {
   }
   set settings [read_settings $::env(CONFIG)]
   puts "Floorplan check of $::env(LEVEL) in $::env(DEF)"
-  switch $::env(LEVEL) {
-    pf_slice { check_slice $block $settings ; check_spares $block $settings }
-    oxlip_pf { check_top $block $settings ; check_spares $block $settings }
-    default { error "unknown level $::env(LEVEL)" }
+  # A routed slice is filled, so only its spares are judged there (CHECK_PARTS=spares).
+  if { [info exists ::env(CHECK_PARTS)] && $::env(CHECK_PARTS) == "spares" } {
+    check_spares $block $settings
+  } else {
+    switch $::env(LEVEL) {
+      pf_slice { check_slice $block $settings ; check_spares $block $settings }
+      oxlip_pf { check_top $block $settings ; check_spares $block $settings }
+      default { error "unknown level $::env(LEVEL)" }
+    }
   }
 } error] } {
   report FAIL unreadable $error

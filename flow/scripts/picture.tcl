@@ -15,7 +15,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 -display_option [list Misc/Regions $::env(SHOW_REGIONS)] $::env(IMAGE)
+set ::env(KEEP_REGIONS) $::env(SHOW_REGIONS)
+source [file join [file dirname [info script]] picture_spares.tcl]
+save_image -resolution 0.1 -display_option {Misc/Regions true} $::env(IMAGE)
 
 # CONGESTION VIEW
 # RUDY, the placer's estimate of routing demand from the nets' bounding boxes.

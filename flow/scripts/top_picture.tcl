@@ -16,4 +16,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.5 $::env(IMAGE)
+source [file join [file dirname [info script]] picture_spares.tcl]
+save_image -resolution 0.5 -display_option {Misc/Regions true} $::env(IMAGE)
