@@ -3,9 +3,9 @@
 
 Usage: cell_account.py SYNTH.v FINAL.def
 Reads the instance names and masters of the synthesized netlist and the COMPONENTS of the final DEF, and
-prints a reStructuredText table. Kinds follow the names that the layout steps give their cells. A DEF cell
-whose name fits no kind is counted as "other" and listed, and the script exits 1 if either file yields no
-cells or a component line does not parse.
+prints a reStructuredText table. Kinds follow the names that the layout steps give their cells, and spare
+cells are counted apart from the design's. A DEF cell whose name fits no kind is counted as "other" and
+listed, and the script exits 1 if either file yields no cells or a component line does not parse.
 """
 import re
 import sys
@@ -16,6 +16,7 @@ KINDS = OrderedDict([
     ("fillers and decaps", r"^FILLER_"),
     ("end caps", r"^PHY_EDGE_ROW_"),
     ("tap cells", r"^TAP_TAPCELL_ROW_"),
+    ("spare cells and their tie cells", r"^spare_\d+_"),
     ("clock tree buffers", r"^(clkbuf_|clkload|clk_buf)"),
     ("slice clock pin delay buffers", r"_clock_delay\d+$"),
     ("hold buffers", r"^hold\d+$"),
@@ -91,13 +92,15 @@ def main():
             other[re.sub(r"\d+", "N", name)] += 1
     removed = sum(1 for name in synth if name not in final)
     physical = sum(added[k] for k in ("fillers and decaps", "end caps", "tap cells"))
+    spares = added["spare cells and their tie cells"]
     rows = [("synthesized cells", len(synth)),
             ("removed by layout (buffers taken out, cones rebuilt)", -removed),
             ("kept from synthesis", kept),
             ("of these resized or given another threshold voltage", resized)]
     rows += [(kind, added[kind]) for kind in list(KINDS) + ["other"] if added[kind]]
     rows += [("cells of the final layout", len(final)),
-             ("of these logic and macros (without fillers, end caps and taps)", len(final) - physical)]
+             ("of these logic and macros (without fillers, end caps and taps)", len(final) - physical),
+             ("of these the design's own (without spare cells)", len(final) - physical - spares)]
     print(".. list-table::\n   :header-rows: 1\n   :widths: 70 30\n")
     print("   * - kind\n     - cells")
     for label, count in rows:
