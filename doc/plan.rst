@@ -407,27 +407,27 @@ pair buffers and the slice root at the middle of the columns they feed.
      - output at SS (ps)
    * - root
      - BUFx16f
-     - 291.8, at the pin
+     - 291.6, at the pin
      - to the strip root and the slice root
      - 41
    * - strip root
      - BUFx16f
-     - 291.8
-     - 2 x 145.9 um
+     - 291.6
+     - 2 x 145.8 um
      - 86
    * - strip, first level
      - BUFx16f
-     - 145.9, 437.7
-     - 2 x 73.0 um
+     - 145.8, 437.4
+     - 2 x 72.9 um
      - 161 to 165
    * - strip, second level
      - BUFx16f
-     - 73.0, 218.9, 364.8, 510.7
-     - 2 x 36.5 um, to the taps
+     - 72.9, 218.7, 364.5, 510.3
+     - 2 x 36.45 um, to the taps
      - 205 to 212
    * - tap and gate tap
      - BUFx12
-     - 36.5 + 73.0 k
+     - 36.45 + 72.9 k
      - leaves
      - inputs at 212 to 215 without delays
    * - slice root
@@ -446,8 +446,9 @@ pair buffers and the slice root at the middle of the columns they feed.
      - 3 um to the lower pin, 126 um of M7 to the upper
      - 209 to 220
 
-The outputs are those of the routed top of release 1.1 on extracted wires (``TOP_CLOCK_TREE = trunk``, run
-record, attempt 9). The slices' pins come at 212 to 223 ps (lower row) and 228 to 238 ps (upper row), so
+The places are those on the die of release 1.2, 583.200 um wide. The outputs are those of the routed top of
+release 1.1 on extracted wires, whose die was 0.432 um wider (``TOP_CLOCK_TREE = trunk``, run record, attempt
+9). The slices' pins come at 212 to 223 ps (lower row) and 228 to 238 ps (upper row), so
 the upper row is about 16 ps later, the 126 um of M7 over the lower slice.
 
 The trunk runs on M6 and M7 only, M7 being the only signal layer over a slice, with a non-default rule of
@@ -574,8 +575,8 @@ Floorplan
 Die
 ---
 
-The die is 583.632 x 291.600 um. The top's floorplan script sizes it from the routed slice of
-108.378 x 111.24 um (run record "Top floorplan and placement").
+The die is 583.200 x 291.600 um (170,058.72 um2), exactly twice as wide as tall. The top's floorplan script
+sizes it from the routed slice of 108.378 x 111.24 um (run record "Top floorplan and placement").
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +586,7 @@ The die is 583.632 x 291.600 um. The top's floorplan script sizes it from the ro
      - extent (x, y in um)
      - holds
    * - south strip
-     - 0 to 583.632, 0 to 56.16
+     - 0 to 583.200, 0 to 56.16
      - top logic, the clock trunk and the east-west wiring
    * - west column
      - 0 to 40.176, 56.16 to 291.60
@@ -600,7 +601,7 @@ The die is 583.632 x 291.600 um. The top's floorplan script sizes it from the ro
      - x = 40.176 + 120.096 (i-4), y = 179.28
      - west to east
    * - east column
-     - 508.842 to 583.632
+     - 508.842 to 583.200
      - top cells only
    * - north margin
      - 290.52 to 291.60
@@ -613,12 +614,14 @@ are 11.718 um and between the rows 11.88 um, within the 12 um limit. The slices'
 um from each slice's west edge, at x = 92.70, 212.80, 332.89 and 452.99 um, on the south edges at y =
 56.16 and 179.28 um. No slice touches the south edge. The top has only vertical M7 over a slice, so the
 strip carries every east-west wire, and the upper row's wires run north over the lower row on M7 and
-drop into the channel between the rows.
+drop into the channel between the rows. The upright channels between slices, in both rows, are blocked for
+cells and hold no taps. Those of the lower row had filled with repair buffers for the upper row's pins, and
+those of the upper row lead to no pin.
 
-The width should be exactly twice the height, 583.200 um. The floorplan script rounds the width up to
-the 0.432 um grid, and 2 x 291.60 / 0.432 comes out a hair above 1,350 in floating point, so the die is
-one grid step (0.07%) wider. The release keeps that die, so that the clock trunk is judged on the same
-placement as the earlier layout, and the correction is listed as open.
+The script works in database units. The height is rounded up to the 2.16 um row and track grid and the
+width is twice the height, 1,350 steps of the 0.432 um grid (10,800 sites). Releases 1.0 and 1.1 had a die
+one grid step wider (583.632 um), because the width was rounded in microns and 2 x 291.60 / 0.432 came out a
+hair above 1,350 in floating point.
 
 The strip was 45 um at first. Global routing overflowed across its middle (2,503 nets against 2,351
 tracks at the busiest cut), so it is 56 um high (run record "Top floorplan and placement").
@@ -699,6 +702,175 @@ Power grid and layers
 M7 straps over a slice are kept to about 10% of its M7 tracks, because M7 is the top's only
 signal layer there. The strap widths and pitches are set by the power grid scripts and judged by
 each level's IR check.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a functional fix after tape-out can be made in
+the metal layers alone. The flow creates them after global placement
+(``flow/scripts/spare_cells.tcl``) and nothing later may use, resize or remove them.
+
+Group
+-----
+
+A group holds 17 spare cells and one tie cell, all RVT, chosen for the changes that a fix of this design
+needs. The stale-map refresh needed flops, XOR gates, a compare and a multiplexer, and most of the
+design's logic is AND-OR and OR-AND terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``SDFHx1``
+     - 2
+     - a register bit or a pipeline stage, the design's own scan flop
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a one-bit compare, a parity or a toggle
+   * - ``AO22x1``
+     - 2
+     - a 2:1 multiplexer, with an ``INVx1`` for the select
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - a force or enable term
+   * - ``NAND2x1``, ``NOR2x1``, ``OR2x2``
+     - 1 each
+     - gating and small reductions
+   * - ``AND2x2``
+     - 2
+     - gating and small reductions
+   * - ``INVx1``
+     - 2
+     - a polarity or a select
+   * - ``BUFx2``
+     - 2
+     - a repeater or a driver for a long leg
+   * - ``TIELOx1``
+     - 1
+     - the group's tie-off
+
+A group is 8.32 um of cell width, 2.25 um2, laid out in three rows at its place. Its leakage is about
+2.5 nW at TT (Liberty), so the groups add no measurable power or IR drop.
+
+Every input of a group's cells is tied to its ``TIELOx1`` and every output is left open, so each gate's
+output is constant and drives nothing. A fix first takes an input off the tie net and then wires it.
+
+The spare flops' clock pins are on the level's core clock, and the tree builder clocks them with the other
+registers. A fix then needs no clock wiring, and the flop's clock arrival is already balanced. Each flop
+adds a 0.48 fF clock pin and about 1 uW of clock power at 1.0 GHz, about 0.3 mW over the whole die for 258
+flops. The tree gains 0.6% more sinks in a slice and 0.9% at the top, which the tree builder absorbs in its
+leaves. Their data, scan input and scan enable pins are tied low, so they start no timing path and need no
+hold buffer. A fix in the ring clock domain must move a flop's clock pin to a ``ring_clk`` leaf.
+
+The spare flops join no scan chain, so the chain lengths and the scan flush stay as they are. A fix that
+takes a spare flop stitches it into a chain by metal (see below). The floorplan check leaves spare flops out
+of its chain count.
+
+Spares are named ``spare_NN_KIND_K`` with the group's tie cell ``spare_NN_tielo`` and tie net
+``spare_NN_tie``, so that a later ECO and the frozen check can find them by pattern. The gates and the tie
+nets are marked ``dont_touch`` at once, and the flops once the clock tree is built, because the tree
+builder refuses to clock a ``dont_touch`` flop.
+
+Count and places
+----------------
+
+We aim at 1% of each level's placed standard cells and allow at most 2%. Release 1.1 placed 20,372
+standard cells in a slice and 47,876 at the top (taps and fillers aside), so a slice takes 12 groups (216
+cells, 1.06%) and the top 33 groups (594 cells, 1.24%). The top takes more than 1%, because its cells are
+spread over a strip 583 um long and two columns 234 um high. The spares are counted apart from the design's
+cells in the cell accounts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - level and area
+     - groups
+     - area
+   * - slice
+     - 3 x 4
+     - the rows between the two SRAM columns, 68.4 x 108 um
+   * - top, strip
+     - 13 x 2
+     - the strip below the slices, 583 x 55 um
+   * - top, west column
+     - 1 x 5
+     - west of the slices, 39 x 234 um
+   * - top, east column
+     - 1 x 2
+     - east of the slices, 74 x 234 um, which holds few cells
+
+Each group starts at the centre of its cell of a lattice over the area and moves three times to the centre
+of the placed cells nearest to it, so that the groups follow the logic. It then takes the nearest place, on
+a 1 um grid at least 8.64 um inside its area, outside these:
+
+- the ECO room, ``eco_keepout_0`` and ``eco_keepout_1``, with 2.16 um around them,
+- the SRAMs and their halos, with 2.16 um around them,
+- the slices and the channels between them, at the top,
+- the clock trunk, at the top: the rows of the H-tree and its clock-gate taps in the middle of the strip,
+  with two rows and 2.16 um on either side, the upper 16.2 um of the strip, where the slice branch and the
+  drops to the slices' pins stand, the 8.64 um around the clock pin where the root stands, and the lowest
+  8.64 um above the strip, where the west column's tap stands.
+
+Reach
+-----
+
+A fix through a spare adds two legs of wire, from the logic to the group and back. We allow 50 ps of wire
+delay a leg at SS, 5% of the cycle. Every spare's output drives about 3.2 kOhm at SS: the Liberty tables of
+``INVx1``, ``NAND2x1``, ``AO22x1``, ``XOR2x1`` and ``BUFx2`` all rise by 3.2 ps/fF between 23 and 46 fF. The
+flow's signal wire is 0.032 kOhm and 0.173 fF a micron. A leg of L um driven at 3.2 kOhm then takes
+
+    t = 3.2 x 0.173 x L + 0.032 x 0.173 x L^2 / 2 = 0.554 L + 0.0028 L^2 ps,
+
+which is 50 ps at 67 um. We hold every logic cell and flop (taps, fillers and decaps aside) within 60 um
+(Manhattan) of the centre of its nearest group, at both levels, which costs at most 43 ps for the leg back
+from a spare. The leg out is driven by the design's own gate. From an x1 gate it costs the same, but the
+design also has ``INVxp33`` cells, whose 19 kOhm make a 60 um leg about 210 ps.
+
+Cells between the slices can't have a group beside them. The channels between the upper slices lead to no
+pin and are blocked for cells, as those between the lower slices are, so the cells between the slices stand
+in the channel between the rows. Its north edge is 179.3 um up and the strip's
+upper groups stand at most 40 um up, 139 um lower, and half the strip's lattice pitch adds 22 um along the
+strip. We hold these cells within 180 um of a group, which leaves 19 um for the groups' moves to their
+cells. Their legs run on M7 over the lower slices (0.0125 kOhm and 0.147 fF a micron), about 115 ps a leg at
+180 um and 3.2 kOhm.
+
+The groups are placed before repair, the clock tree and hold repair add their cells, so the limits are held
+by the floorplan check on the placed layouts, the routed top and the routed slices, frozen and ECO, and not
+by the placement rules alone.
+
+What a fix can carry
+--------------------
+
+- A fix through one spare gate costs two legs and the gate, about 110 ps at SS with 60 um legs, and the
+  spares are RVT, since a threshold voltage can't be changed in metal. A fix on a path with less setup
+  slack than that, such as the slice's L1, L3 and L4 paths or the top's port paths read flat, needs a new
+  base. A fix between the slices needs about 260 ps.
+- A slice holds 24 spare flops, 12 groups of two, and the top 66. A change the size of the stale-map refresh,
+  with 15 new flops per bank, needs new cells in a base-layer ECO, as the refresh had.
+- A constant 1 comes from the output of a spare ``INVx1``, ``NAND2x1``, ``NOR2x1`` or ``XNOR2x1`` whose
+  inputs stay tied.
+- A spare flop taken into use is stitched into the scan chain of its clock domain by metal, from a
+  neighbour's ``QN`` to its ``SI`` and from its ``QN`` to the next ``SI``, so that scan stays full. The new
+  link's hold is checked at FF in shift mode, and a ``BUFx2`` of the group serves as the hold cell where it
+  is short. A flop moved to ``ring_clk`` joins the slice's ring chain (chain 2 of the slice).
+
+Flow and checks
+---------------
+
+- The spares are created at the end of global placement, after the scan chains have been stitched on the
+  first placement, so no chain takes a spare flop. Their tied pins are constants, so they add no
+  unconstrained endpoint, and the placed layout that continuous integration builds holds them.
+- The stale-map refresh ECO's plan leaves every ``spare_*`` instance out of its net matching and its sweep
+  of unloaded gates, so it neither uses nor removes a spare. Its patch puts its cells in the ECO room, where
+  no spare stands, and its finish leaves the spares' ``dont_touch`` as it found it.
+- The requirements ask that every cell serves the function. The spares serve later fixes and no function
+  of the frozen design, and we count them apart from the design's cells. Their outputs are unconnected and
+  their flops have no partner in the RTL, and the sign-off command's structure and equivalence checks judge
+  them as they stand (run record "Release 1.2").
 
 Sizes and margins
 =================
@@ -795,9 +967,9 @@ Area
    * - slice die as routed, 108.378 x 111.24 um
      - 12,056
      - slice sign-off run
-   * - die, 583.632 x 291.600 um
-     - 170,187
-     - top sign-off run
+   * - die, 583.200 x 291.600 um
+     - 170,059
+     - floorplan script, release 1.2
 
 Strip wiring
 ------------
