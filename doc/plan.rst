@@ -760,7 +760,7 @@ output is constant and drives nothing. A fix first takes an input off the tie ne
 
 The spare flops' clock pins are on the level's core clock, and the tree builder clocks them with the other
 registers. A fix then needs no clock wiring, and the flop's clock arrival is already balanced. Each flop
-adds a 0.48 fF clock pin and about 1 uW of clock power at 1.0 GHz, about 0.3 mW over the whole die for 258
+adds a 0.48 fF clock pin and about 1 uW of clock power at 1.0 GHz, about 0.3 mW over the whole die for 262
 flops. The tree gains 0.6% more sinks in a slice and 0.9% at the top, which the tree builder absorbs in its
 leaves. Their data, scan input and scan enable pins are tied low, so they start no timing path and need no
 hold buffer. A fix in the ring clock domain must move a flop's clock pin to a ``ring_clk`` leaf.
@@ -779,7 +779,7 @@ Count and places
 
 We aim at 1% of each level's placed standard cells and allow at most 2%. Release 1.1 placed 20,372
 standard cells in a slice and 47,876 at the top (taps and fillers aside), so a slice takes 12 groups (216
-cells, 1.06%) and the top 33 groups (594 cells, 1.24%). The top takes more than 1%, because its cells are
+cells, 1.06%) and the top 35 groups (630 cells, 1.32%). The top takes more than 1%, because its cells are
 spread over a strip 583 um long and two columns 234 um high. The spares are counted apart from the design's
 cells in the cell accounts.
 
@@ -797,10 +797,10 @@ cells in the cell accounts.
      - 13 x 2
      - the strip below the slices, 583 x 55 um
    * - top, west column
-     - 1 x 5
+     - 1 x 6
      - west of the slices, 39 x 234 um
    * - top, east column
-     - 1 x 2
+     - 1 x 3
      - east of the slices, 74 x 234 um, which holds few cells
 
 Each group starts at the centre of its cell of a lattice over the area and moves three times to the centre
@@ -849,7 +849,7 @@ What a fix can carry
   spares are RVT, since a threshold voltage can't be changed in metal. A fix on a path with less setup
   slack than that, such as the slice's L1, L3 and L4 paths or the top's port paths read flat, needs a new
   base. A fix between the slices needs about 260 ps.
-- A slice holds 24 spare flops, 12 groups of two, and the top 66. A change the size of the stale-map refresh,
+- A slice holds 24 spare flops, 12 groups of two, and the top 70. A change the size of the stale-map refresh,
   with 15 new flops per bank, needs new cells in a base-layer ECO, as the refresh had.
 - A constant 1 comes from the output of a spare ``INVx1``, ``NAND2x1``, ``NOR2x1`` or ``XNOR2x1`` whose
   inputs stay tied.
