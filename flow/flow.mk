@@ -38,8 +38,13 @@ SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow
   SDC_FILE=$(abspath $(SLICE_SDC)) LEVEL_SDC=$(abspath $(SLICE_SDC))
 # The top's core clock runs on the planned trunk (trunk) or on the tree builder's own tree (stock).
 TOP_CLOCK_TREE ?= trunk
+# The slice's own mean insertion delay of core_clk per corner comes from the routed slice's clock report when a
+# top stage runs. It was a fixed 265.0 ps at SS until release 1.1, the figure of an early slice, while the
+# routed slice of release 1.1 measured 273.7 ps.
+slice_insertion = $(shell awk '/^core_clk slow / { slow = $$9 } /^core_clk fast / { fast = $$9 } \
+  END { if (slow != "" && fast != "") printf "slow %s fast %s", slow, fast }' $(SLICE_REPORTS)/6_final_clocks.rpt)
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_PNR_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/oxlip_pf/config.mk WORK_HOME=$(TOP_WORK) \
-  TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+  TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) TOP_SLICE_INSERTION='$(slice_insertion)' \
   SDC_FILE=$(abspath $(TOP_SDC)) LEVEL_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: floorplan place floorplan-slice place-slice floorplan-top place-top check-floorplan

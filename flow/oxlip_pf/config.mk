@@ -75,13 +75,13 @@ export SETUP_SLACK_MARGIN = 10
 # CLOCK TREE
 # RVT buffers, clock wires estimated on M5. The tree builder balances each slice's clock pin against the
 # insertion delay in the slice's model. The skew bound keeps it from trading skew for slack, which would
-# spread the port registers around their mean arrival. TOP_SLICE_INSERTION is the slice's own mean insertion
-# delay of core_clk in ps per corner, from the slice's routed run, for the clock report only.
+# spread the port registers around their mean arrival. TOP_SLICE_INSERTION, the slice's own mean insertion
+# delay of core_clk in ps per corner, which the trunk's balance and the clock reports add to each slice pin's
+# arrival, is read from the routed slice's clock report by the make rules (flow/flow.mk).
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_done.tcl
-export TOP_SLICE_INSERTION = slow 265.0 fast 139.1
 # The slices' registers are brought to at least this many ps after the top's mean at the slow corner, since
 # global routing later moved them 15 to 65 ps ahead of it.
 export TOP_SLICE_CLOCK_AIM = 20
