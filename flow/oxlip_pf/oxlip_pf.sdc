@@ -7,6 +7,14 @@ set scan_ring_delay 2500
 # hold repair together with the functional paths. The sign-off modes hold it by case analysis.
 source constraints/oxlip_pf.shared.sdc
 
+# INPUT BUDGETS FOR FLAT TIMING
+# Flat timing reads the port budgets from the mean clock arrival of every register, the slices' among them,
+# which lies about 38 ps after the top's own mean, so the top's input paths read that much worse flat than in
+# the top's sign-off (-16.7 ps at SS on the demand inputs). The layout repairs them against budgets 40 ps
+# tighter than the sign-off's. Hold keeps the sign-off's budgets.
+set_input_delay {*}$core_edge -max 440 [get_ports {dmd_valid[*] dmd_addr[*]}]
+set_input_delay {*}$core_edge -max 590 [get_ports {pf_credit[*] pf_occ[*]}]
+
 # SCAN ENABLE
 # It changes only while both clocks run at the shift period. Here its buffer tree across the die gets one
 # core period from the clock's source, which is far tighter and keeps the tree from being left untimed. The
