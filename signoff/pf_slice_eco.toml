@@ -12,13 +12,13 @@ gds = "build/eco/pnr/pf_slice/6_final.gds"
 [frozen]
 start = "build/pnr/pf_slice/results/asap7/pf_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["remap1910", "u_lookup._05976_", "u_lookup._06423_", "u_lookup._06425_", "u_lookup._06427_"]
+except = ["u_lookup._06511_", "u_lookup._05976_", "u_lookup._06423_", "u_lookup._06425_", "u_lookup._06427_"]
 reason = "stale-map refresh ECO: the frozen way-select gates of both banks and the gates that fed only them are replaced by the ECO's logic in the keep-outs"
 
-# The ECO may touch under 2% of the frozen slice's 20,376 netlist instances (logic cells and SRAMs).
+# The ECO may touch under 2% of the frozen slice's 20,406 netlist instances (logic cells, spare cells and SRAMs).
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 20376"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 20406"
 max = 2.0
 
 [[mode]]
