@@ -346,3 +346,109 @@ for the review. Each row gives the fix now in the specification or the flow, and
        trunk node is absorbed by the delays in front of its taps.
      - Attempt 9: taps 0, 1 and the west tap land +3.7, +11.0 and +2.0 ps from the last aim, in the
        same spread as the other taps (-5.9 to +9.8 ps).
+
+Spare cells and the exact die
+-----------------------------
+
+The spare cells of release 1.2 (the specification's section "Spare cells") change the layout of both
+levels, so the plan was reviewed in the same way by one reviewer who had no part in it and had only the
+requirements and the specification. The slice's utilization and die, the strip's congestion, the spare
+flops on the clock tree and in scan, the stale-map refresh ECO on the new base, equivalence and the
+structure check, power and IR drop, the reach derivation, fixes that need a constant, a ring clock flop,
+a fast gate or many flops, and everything that depends on the die's width were worked by hand. Nothing was
+run for the review. Each row gives the fix now in the specification or the flow, and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by, and result
+   * - S1
+     - Nothing holds the top's cells near a group. Cells in the channels between the upper slices stand
+       over 200 um from any place a group may take, and most of the top's cells (repair buffers, clock
+       leaves, hold buffers) are placed after the groups.
+     - high
+     - The channels between the upper slices are blocked for cells, as those between the lower slices
+       were, since they lead to no pin. The strip takes 13 x 2 groups, the west column six and the east column three. The reach
+       is held by the floorplan check on the placed and the routed layouts, over logic cells and flops.
+     - Fresh-clone ``make signoff`` of ``cc73b6f``: routed top's farthest cell 52.0 um from a group (limit 60), between the slices 160.5 um (limit 180); floorplan check passed.
+   * - S2
+     - The reach derivation assumed a ``BUFx2`` on every leg, while the leg back is driven by the spare
+       itself and the leg out by the design's own gate. At an assumed 6.4 kOhm for an x1 output a 60 um
+       leg costs 76 ps.
+     - medium
+     - The kit's Liberty gives every spare's output about 3.2 kOhm at SS (``INVx1``, ``NAND2x1``,
+       ``AO22x1``, ``XOR2x1`` and ``BUFx2`` all rise by 3.2 ps/fF), so the leg back costs 43 ps at 60 um.
+       The specification now states the leg out's cost from the design's weakest gate (``INVxp33``, 19
+       kOhm, about 210 ps at 60 um).
+     - Liberty tables read for the specification; no run.
+   * - S3
+     - Two legs and an RVT gate cost about 110 ps, more than the setup slack of the slice's L1, L3 and L4
+       paths and of the top's port paths read flat.
+     - medium
+     - Stated in the specification: a fix on a path with less slack needs a new base, since a threshold
+       voltage can't be changed in metal. No SLVT spares are added.
+     - No run; the next job's fix will be timed by flat timing.
+   * - S4
+     - A change the size of the stale-map refresh needs 30 flops, and a slice holds 24 spare flops.
+     - medium
+     - Stated as the capacity (24 flops a slice, 70 at the top). A change of that size takes a base-layer
+       ECO, as the refresh did. The group keeps two flops, at the 1% aim.
+     - Floorplan check's kinds per group: passed on both levels in ``make signoff`` of ``cc73b6f`` (12 groups of 18 at the slice, 35 at the top).
+   * - S5
+     - A spare flop stitched into a chain by metal makes a scan link with no hold buffer, and leaving it
+       unscanned breaks full scan.
+     - medium
+     - The unscanned option is dropped. A used spare flop is stitched into its clock domain's chain, the
+       new link's hold is checked at FF in shift mode, and a ``BUFx2`` of the group serves as the hold
+       cell.
+     - No run; the scan flush and shift-mode hold of the next fix.
+   * - S6
+     - The rebuilt ECO could match a constant in its patch to a spare's tie net or output, and its sweep of
+       unloaded gates could remove spares.
+     - medium
+     - The ECO's plan leaves every ``spare_*`` instance out of its model, so no spare is matched, used or
+       swept, and its finish restores the spares' ``dont_touch``.
+     - The ECO rebuilt on the spared slice in ``make signoff`` of ``cc73b6f`` touched 155 of 20,406 instances (0.76%); its frozen check failed on one ``except`` name (``remap1910`` is ``u_lookup._06511_`` on the new base), fixed in ``41d5d87`` and then passed on that build (``--only frozen``). The spare check of the ECO slice did not run in that call.
+   * - S7
+     - The spares break the requirement that every cell serves the function, and the structure and
+       equivalence checks may refuse gates with constant, unconnected outputs and flops with no RTL partner.
+     - medium
+     - The specification states the spares as the exception, with their reason, and counts them apart from
+       the design's cells. The sign-off command's own checks judge them as they stand.
+     - ``structure`` and ``equiv`` passed at ``pf_slice`` and ``oxlip_pf`` with the spares in, ``make signoff`` of ``cc73b6f``.
+   * - S8
+     - Continuous integration stops at placement, before the spares exist, or meets their tied pins as
+       unconstrained endpoints.
+     - low
+     - The spares are created at the end of global placement, inside the placement stage that continuous
+       integration runs, and their tied pins are constants.
+     - Continuous integration passed on a clean clone of ``b8aef8e`` (18 steps, 0 failed).
+   * - S9
+     - The scan stitcher could take the spare flops, which are not ``dont_touch`` before the tree.
+     - low
+     - The chains are stitched on the first placement, before the spares exist (stated in the
+       specification).
+     - Floorplan check: scan flush in ``make signoff`` of ``cc73b6f``: slice chains of 1,883, 1,882 and 181 flops, as in release 1.1, 0 misses; top 27 chains, 0 misses.
+   * - S10
+     - The trunk table gave places on the old 583.632 um die.
+     - low
+     - Updated to the 583.200 um die, with the outputs marked as release 1.1's.
+     - Specification's trunk table (``9bea9ab``); no run.
+   * - S11
+     - The top's insertion target of about 450 ps contradicts the 453 to 457 ps that the slices' 20 to 50
+       ps window needs.
+     - low
+     - No change of the target: the miss stays listed in ``signoff/pending`` with its figure and cause.
+     - ``make check-clock-top`` in ``make signoff`` of ``cc73b6f``: 476.8 ps, open in ``signoff/pending``; the slices' window is now met (+20.6 to +47.9 ps).
+
+The reviewer also worked through, and found sound: the slice's die (sized before the spares, 12,056 um2)
+and its utilization (+0.2 points), the spare count within 2% at both levels, the strip's congestion (the
+groups take 0.2% of its area), the spare flops' share of the trees (0.6% of a slice's sinks, 0.9% at the
+top), their tied pins (no path, no hold buffer), the chain lengths, the ECO's touched share, the leakage
+(2.5 nW a group) and the exact die (1,350 steps of 0.432 um, taps on sites).

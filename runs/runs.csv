@@ -41,3 +41,10 @@ top clock trunk attempt 9 (ring tree on its own; runs/clock_top.rst),2026-12-21,
 top whole sign-off of the trunk (attempt 9 build; levels and record failed; runs/clock_top.rst),2026-12-21,oxlip_pf,SIGNOFF FAIL (levels; record),0.0265,0,0.0150,,0,6815.7,21def38
 top whole sign-off of the trunk after the slice's run (attempt 9 build; --record; runs/clock_top.rst),2026-12-21,oxlip_pf,SIGNOFF PASS,0.0265,0,0.0150,,0,6815.7,21def38
 release 1.1 fresh-clone make signoff (frozen levels and ECO in one call; runs/signoff_release_1_1.rst),2026-12-22,oxlip_pf,SIGNOFF PASS (ECO top SIGNOFF OPEN on frozen),0.0265,0,0.0150,,0,6815.7,a98a372
+release 1.2 fresh-clone make signoff run 6 (spares; clock-top-slices met but listed; runs/spares.rst),2026-12-22,oxlip_pf,SIGNOFF PASS (own check clock-top failed; ECO not run),0.0309,0,0.0129,,0,6939.8,011b85c
+release 1.2 fresh-clone make signoff run 7 (spares; ECO slice frozen except name; runs/spares.rst),2026-12-22,pf_slice_eco,SIGNOFF FAIL (frozen; ECO top not run),0.0473,0,0.0062,,0,3228.2,cc73b6f
+release 1.2 fresh-clone run 1 (spares; stopped at slice global placement on MACRO_ROWS_HALO_X; runs/spares.rst),2026-12-22,pf_slice,global placement failed,,,,,,,49c53cb
+release 1.2 fresh-clone run 2 (spares; placed top's reach 60.1 um and channels 198.4 um failed the floorplan check; runs/spares.rst),2026-12-22,oxlip_pf,GDS (floorplan check failed),,,,,,,a9a7ef7
+release 1.2 fresh-clone run 3 (33 top groups; stopped at the top's clock tree; runs/spares.rst),2026-12-22,oxlip_pf,clock tree,,,,,,,b8aef8e
+release 1.2 fresh-clone run 4 (35 top groups; flat top setup -31.9 ps from a fixed slice insertion; runs/spares.rst),2026-12-22,oxlip_pf,GDS (flat timing failed),,,,,,,60d93ae
+release 1.2 fresh-clone run 5 (slice insertion read from its report; flat top setup -16.7 ps; runs/spares.rst),2026-12-22,oxlip_pf,GDS (flat timing failed),,,,,,,d656623
