@@ -347,9 +347,10 @@ Demand lanes
 ============
 
 A demand on lane l is transferred at an edge where ``dmd_valid[l]`` and ``dmd_ready[l]`` are both 1.
-``dmd_ready[l]`` comes from a register. It is 0 during core reset, and it is 0 in a cycle when the
-lane's two-entry skid has no room for another demand. A lane's demands are processed in the order in
-which they were transferred. ``dmd_addr`` of a lane is read only in a cycle where it is transferred.
+``dmd_ready[l]`` comes from a register. A lane holds at most two demands waiting for a grant. The
+skid is loaded from the pins at the handshake edge, and ``dmd_ready[l]`` is 1 in a cycle that starts
+with fewer than two demands waiting. It is 0 during core reset. A lane's demands are processed in
+the order in which they were transferred. ``dmd_addr`` of a lane is read only in a cycle where it is transferred.
 
 ``dmd_ready`` is 0 from at most four core cycles after ``core_rst_n`` falls. It rises about four
 core cycles after ``core_rst_n`` is released. Demands accepted before the slices have cleared their
@@ -392,7 +393,8 @@ reset restores their values.
   need n credits), decrements on the grant and increments on each ``dmd_credit`` pulse. The slice
   pulses ``dmd_credit[b]`` when a lookup of bank b starts in L0, from the queue or by bypass. After
   core reset the slice first clears its tags (128 cycles) and then pulses each ``dmd_credit`` bit
-  ``BANK_CREDITS`` times, once per cycle. The top never sends a demand to a bank whose pool is 0, so
+  ``BANK_CREDITS`` times, once per cycle. Lookups start only after the initial credit pulses, and
+  demands granted before then wait in their bank queue. The top never sends a demand to a bank whose pool is 0, so
   the slice's bank queue of ``BANK_CREDITS`` entries cannot overflow.
 * Candidate credits. The slice keeps a counter per lane that resets to ``STAGE_DEPTH`` (3) and sends
   on lane j only with a credit. The top pulses ``cand_credit[j]`` when it pops that lane's staging
@@ -538,8 +540,8 @@ Slice registers (node = ``slice_id``)
      - answered with error
 
 ``STATUS`` counts only entries written into a bank queue and not yet started. A demand in the port
-register or on the bypass is not counted. ``STATUS[0]`` becomes 1 at the edge that writes the last
-tag row.
+register or on the bypass is not counted. ``STATUS[0]`` becomes 1 sixteen cycles after the edge
+that writes the last tag row, with the last initial pulse.
 
 Stale-map refresh
 -----------------
@@ -641,7 +643,9 @@ late by a fixed number of core cycles, counted from the core edge of the access:
 
 * a ``CHAN_CFG[c]`` write takes effect in the port three core cycles after the access, and a
   ``CHAN_STAT[c]`` bit 8 clear likewise,
-* a ``CHAN_STAT[c]`` read shows the port as it was two cycles before the access,
+* with E the cycle that the access's core edge begins (a ``CHAN_CFG`` write at that edge is used
+  from cycle E+3), a ``CHAN_STAT[c]`` read returns ``outstanding(E-2)`` and the error bit of that
+  cycle,
 * a drop is counted in ``CHAN_DROP[c]`` about four cycles after the staging head was popped.
 
 A ring access takes many core cycles, so an access that follows a write on the ring always sees it.
@@ -688,8 +692,7 @@ order is free. "Free" means that the bench must accept every order.
      - The tag write lands before the later tag read, so the later lookup misses and installs its
        zone again, with an all-untouched row.
    * - both banks of a slice can start a lookup
-     - The bank that started two cycles earlier goes first. If neither did, the order is free.
-       Banks hold different zones, so no result depends on it.
+     - The bank that started two cycles earlier goes first. If neither did, bank 0 goes.
    * - candidate queue full, or with one free entry
      - L4 chooses only as many of the nearest two as the queue had free entries at the start of the
        cycle. The others among the nearest two are counted in ``DROPPED`` and their lines stay
@@ -742,8 +745,11 @@ order is free. "Free" means that the bench must accept every order.
        value at that edge, a snapshot of counters and ``STATUS`` that keep running. Top registers
        take the delays given under the top registers. Two registers read one after the other are
        not a consistent pair.
-   * - a ``CHAN_STAT`` write 1 to clear in the cycle the error sets in the port
-     - The set wins and bit 8 stays 1.
+   * - a ``CHAN_STAT`` write 1 to clear near an error in the port
+     - The clear acts at the edge that begins cycle T, three core cycles after the access, the
+       first cycle whose decisions would use a ``CHAN_CFG`` write made by that access. An error
+       from ``credit(T-1)`` sets bit 8 at that edge and stays 1. An error from ``credit(T-2)`` or
+       earlier is cleared.
    * - a ring access while the core domain is in reset
      - Answered at once with ack = 1 and error = 1, data unchanged, nothing performed.
    * - a core reset while an access is open

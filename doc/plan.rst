@@ -41,7 +41,8 @@ lookup every two cycles and a lane is served in order, so a run of demands on on
 and bank proceeds at that bank's rate of one every two cycles, as one hot zone does. The workload
 run of the testbench interleaves 32 streams per lane and measured 4,000 demands and 4,177
 prefetches per 1,000 cycles against the required 3,960 demands (slice sign-off run on commit
-``8677ddb``).
+``8677ddb``). The figure is the mean over at least 20,000 cycles of traffic whose streams fall on
+the slices and banks evenly or at random. A single window of 1,000 cycles can be lower.
 
 Data flow
 =========
@@ -125,7 +126,8 @@ SRAM. The top's stages on the way in and out are listed too, since they set the 
      - work
    * - D1
      - top
-     - lane pin register and skid head (loaded at the handshake edge), zone, slice and bank hashes
+     - lane skid of two demands (loaded from the pins at the handshake edge), zone, slice and bank
+       hashes of its head
    * - D2
      - top
      - grant against the credit pools, launch registers (per-slice valid mask, the four addresses,
@@ -186,8 +188,7 @@ Cycles s+2 and s+4 are free.
   across banks instead can settle into one lookup every two cycles after a single idle cycle (two
   zones in opposite banks, alternating arrivals). With the rule, the banks alternate and the slice
   sustains one lookup per cycle as long as both banks have work.
-* When both may start and neither started in s-2, either may go. Lookups in different banks touch
-  different zones, so results do not depend on this choice.
+* When both may start and neither started in s-2, bank 0 goes.
 * A single hot zone runs at one lookup every two cycles, the rate of its bank.
 
 A demand for a bank whose queue is empty starts in its own L0 cycle, straight from the S0
@@ -248,10 +249,12 @@ Tag clear after reset
 
 SRAMs have no reset. After every core reset the slice writes rows 0 to 127 of both tag SRAMs with 0,
 both banks in parallel, one row per cycle. Only then does it return its ``BANK_CREDITS`` initial
-credits per bank, one pulse per cycle on each ``dmd_credit`` bit, and ``STATUS[0]`` reads 1. No
-demand can arrive before, since the top's pools are empty. Map rows need no clearing, because a row
-is read only by a hit, and a hit needs a miss that wrote the row first. The clear also removes a tag
-that a reset left between its write in L1 and its map write in L4.
+credits per bank, one pulse per cycle on each ``dmd_credit`` bit. ``STATUS[0]`` becomes 1 sixteen
+cycles after the edge that writes the last tag row, with the last initial pulse. No demand can
+arrive before the first pulse, since the top's pools are empty. Lookups start only after the initial
+credit pulses, and demands granted before then wait in their bank queue. Map rows need no clearing,
+because a row is read only by a hit, and a hit needs a miss that wrote the row first. The clear also
+removes a tag that a reset left between its write in L1 and its map write in L4.
 
 Our SRAM simulation models overwrite on a write and return the old word during a write, and drive
 unknown read data when ``ce_in`` was low, as the kit's model does. The kit's own model ORs on a
@@ -263,10 +266,11 @@ Top
 dmd_ingress
 -----------
 
-Each lane has a pin register and a two-entry skid, so that ``dmd_ready`` comes from a register.
-``dmd_ready`` is low while the core domain is in reset and while the skid is full. For the head
-demand of each lane the unit computes slice and bank. Per slice and bank it keeps a credit pool of
-0 to ``BANK_CREDITS``, empty after core reset.
+A lane holds at most two demands waiting for a grant. The skid is loaded from the pins at the
+handshake edge, so that ``dmd_ready`` comes from a register. ``dmd_ready`` is low while the core
+domain is in reset and while the skid is full. For the head demand of each lane the unit computes
+slice and bank. Per slice and bank it keeps a credit pool of 0 to ``BANK_CREDITS``, empty after core
+reset.
 
 Lanes are granted in a rotating order that starts at the head lane. A lane is granted when its pool
 still has a credit after the grants of lanes earlier in this cycle's order. The head lane stays
@@ -340,9 +344,11 @@ our count from grant or send to the first decision that can use the returned cre
    * - demand, top to slice
      - pool per slice and bank, 0 after core reset, filled to ``BANK_CREDITS`` by the slice
      - a lookup of that bank starts in L0 (from the queue or by bypass)
-     - a loop of about seven cycles with the launch copy, so 16 credits carry about 2.3 demands
-       per cycle per bank against a bank rate of one per two cycles, and the bank queue (depth
-       ``BANK_CREDITS``) never overflows
+     - a credit returned by a lookup whose L0 cycle is s can be granted from cycle s+3, so with
+       bypass a credit is granted again six cycles after its first grant. With four lanes
+       saturating one bank, the 17th grant comes six cycles after the first. 16 credits carry
+       up to 2.7 demands per cycle per bank against a bank rate of one per two cycles, and the
+       bank queue (depth ``BANK_CREDITS``) never overflows
    * - candidate, slice to top
      - per slice lane, ``STAGE_DEPTH`` (3) after core reset
      - the top pops that lane's staging head (taken or dropped)
