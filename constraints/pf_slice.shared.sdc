@@ -55,8 +55,9 @@ set_false_path -hold -from [get_ports {slice_id[*]}]
 # its write, index and data stable from before the request rises, so these paths need only a bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# The answer (read data and error) is held in the core domain until its acknowledge has passed the ring
-# side's synchronizer, and the core reset reaches the ring side through one, so these paths need only a bound.
+# The answer (read data and error) is written at the core edge that raises the acknowledge and held, through
+# a core reset too, until the request falls, which the ring side does only after it has taken the answer. The
+# core reset state reaches the ring side through a two-flop synchronizer. These paths need only a bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The two clocks have no phase relation, so no hold check across them means anything.

@@ -69,7 +69,9 @@ performed or the index has no register, and the master may repeat it. A flit for
 passes through the block in 27 ring registers. After a ring reset the block takes flits from the
 fourth ``ring_clk`` edge after the release, and an access that was in flight at the reset must be
 repeated. For seven ring cycles after a ring reset, or after a node's core domain leaves reset, the
-node holds an access for itself before it performs it.
+node holds an access for itself before it performs it. Near a core reset an access can be answered
+either way, and the answer always says what was done. The interface specification, section "Where
+requests meet", gives the window in ring cycles.
 
 Opening the prefetch ports
 ==========================

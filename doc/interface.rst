@@ -462,7 +462,9 @@ while it holds it.
    index and data stable while the request is high.
 2. The core domain performs the access once, at the core edge that follows a rising edge of its
    synchronized request. A write updates the register at that edge. A read captures the register's
-   value at that edge. Then it raises its acknowledge.
+   value at that edge. Then it raises its acknowledge. If its core logic is in reset at that edge,
+   it performs nothing and raises the acknowledge with error = 1. The answer stays unchanged until
+   the request falls, through a core reset too.
 3. When the ring side sees the synchronized acknowledge, it forwards the flit with ack = 1, error as
    the core domain reported, and for a read the read data (a write keeps its data). It drops the
    request and starts no new one until the acknowledge has fallen again.
@@ -750,14 +752,21 @@ order is free. "Free" means that the bench must accept every order.
        first cycle whose decisions would use a ``CHAN_CFG`` write made by that access. An error
        from ``credit(T-1)`` sets bit 8 at that edge and stays 1. An error from ``credit(T-2)`` or
        earlier is cleared.
-   * - a ring access while the core domain is in reset
-     - Answered at once with ack = 1 and error = 1, data unchanged, nothing performed.
+   * - a ring access near a core reset
+     - Count the ring edge at which the access's flit reaches its node: one edge after ``ring_in``
+       samples it for node 8, and 3i + 3 edges after for slice i. At a settled node, an access that
+       reaches its node before ``core_rst_n`` falls is performed. From the fourth ring edge after
+       ``core_rst_n`` falls through the first ring edge after it rises, the access is answered at
+       once with ack = 1 and error = 1, data unchanged, and nothing is performed. This window is
+       empty for a reset shorter than about three ring cycles. From the fourth ring edge after
+       ``core_rst_n`` rises, the access is performed, after the node's settle time if the node saw
+       the reset. At the edges in between, either answer can come. Every answer is true: error = 1
+       means that nothing was performed, and error = 0 that the access was performed once.
    * - a core reset while an access is open
-     - The access completes with ack = 1 and error = 1. The core domain does not perform it after
-       the reset, so an access is performed at most once.
-   * - a ring access within about four ring cycles of a core reset release
-     - Either answer is correct: an error (the node still sees the reset) or the access performed.
-       Later accesses are performed, after the node's seven ring cycles of settle time.
+     - The access is performed at most once and answered once. The answer has error = 0 if the core
+       domain performed it, before the reset reached the node or after the node left reset, and
+       error = 1 with the data unchanged if not. It does not change once the core domain has given
+       it. A register written before a core reset still takes its reset value.
    * - a ring access during a ring reset
      - The flit is lost and ``ring_out_valid`` stays 0. An access whose flit was in the block when the
        ring reset began may have been performed. The master repeats it after the reset.

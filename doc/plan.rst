@@ -522,15 +522,17 @@ the reset pin. The synchronized ring reset drives ``ring_head`` directly and is 
 slice pin, and the slice registers it again. A slice therefore leaves either reset after the top's
 logic does, never earlier.
 
-A core reset alone resets every core-domain flop of both levels:
+A core reset alone resets every core-domain flop of both levels, except the ring nodes' handshake and
+answer registers, which follow the request (see below):
 
 * queues, skids, staging and channel queues empty, and demands and candidates in flight are lost,
 * credit pools go to 0, and each slice runs its tag clear and then returns its credits,
 * ``CHAN_CFG`` returns to its reset value with ``limit = 0``, so the ports are closed, and the
   outstanding counts go to 0,
 * counters, ``CTRL`` and ``STATUS`` return to their reset values,
-* the ring side keeps running, and a node answers every access with ``ack = 1, error = 1`` while
-  it sees its core domain in reset, and completes an access already handed over with the error.
+* the ring side keeps running. A node refuses new accesses with ``ack = 1, error = 1`` while it
+  sees its core domain in reset, and an access already handed over is answered by the core domain,
+  with the error set if it was not performed.
 
 By our count from the RTL, not measured, the first demand is granted about 137 core cycles after
 the release of ``core_rst_n``. Five cycles pass before the slices' logic leaves reset, 128 go to the
@@ -542,8 +544,17 @@ flight. The core domain keeps running, with demand and prefetch traffic unaffect
 keeping their values. A core domain whose request falls during a ring reset drops its acknowledge.
 An access whose flit was lost may or may not have been performed, and the master repeats it.
 
+The core side of a node answers every rising edge of its synchronized request once, and keeps that
+answer, acknowledge included, until the request falls, through a core reset too. Out of reset it
+performs the access and answers with the register's error and read data. In reset it performs
+nothing and answers with an error. The ring side ends an access whose request it has raised only on
+that acknowledge, so the answer always says what the core domain did, and it never changes while the
+ring side can sample it. The ring side's synchronized copy of the core reset lags the reset by two to
+three ring cycles and can miss a reset of a few core cycles. It is therefore used only to refuse new
+accesses and to drop a held access that has raised no request, and neither leaves anything performed.
+
 After a ring reset, and after the node sees its core domain leave reset, the ring node waits seven
-ring cycles before it raises a request. A handshake cut short by either reset may still have an
+ring cycles before it raises a request. A handshake cut short by a ring reset may still have an
 acknowledge on its way, and the wait lets that acknowledge show in the synchronizer first, so it is
 never taken for the answer to a new request. An access that arrives in that time is held and
 performed afterwards. The node's three synchronizers are not reset for the same reason: each keeps
@@ -555,8 +566,9 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``dmd_ready`` is low while the core domain of the top is in reset,
 * the prefetch ports issue nothing, because the limit is 0 until software writes it, and credit
   returns during the reset are ignored,
-* a ring node whose core domain is in reset answers with an error and performs nothing, and the
-  ring pins ignore all input while the ring domain is in reset, with ``ring_out_valid`` held low.
+* a ring node performs nothing while its core domain is in reset and answers such an access with
+  an error, and the ring pins ignore all input while the ring domain is in reset, with
+  ``ring_out_valid`` held low.
 
 Scan
 ----

@@ -38,13 +38,15 @@ module pf_ring_node (
   logic        for_node;
   logic        refuse;
   logic        start;
+  logic        answered;
+  logic        dropped;
   logic        finish;
   logic        finish_error;
   logic [31:0] finish_data;
 
   // CORE SIDE
   logic        request_sync;
-  logic        request_seen_q;
+  logic        seen_q;
   logic        ack_q;
   logic        resetting_q;
   logic        error_q;
@@ -77,15 +79,20 @@ module pf_ring_node (
   // ACCESS DECODE
   assign for_node = in_valid && !in_ack && (in_addr[8:5] == node_id);
 
-  // An access is refused with an error while the core domain is in reset, and also while another one is held,
-  // which only a master breaking the one-access rule can cause.
+  // An access is refused with an error while the ring side sees the core domain in reset, and also while another
+  // one is held, which only a master breaking the one-access rule can cause. A refused access raises no request.
   assign refuse = for_node && (core_reset_sync || held_q);
   assign start = for_node && !refuse;
 
-  // The held access is answered in a cycle without an incoming flit, so a passing flit is never lost.
-  // A core reset seen while the access is held answers it with an error and drops the request.
-  assign finish = held_q && !in_valid && (core_reset_sync || (request_q && ack_sync));
-  assign finish_error = core_reset_sync || error_q;
+  // The held access is answered in a cycle without an incoming flit, so a passing flit is never lost. Once its
+  // request is raised, only the core domain's acknowledge ends it, with the core domain's error: the core side
+  // answers every request, in reset too, and says whether it performed it. An access whose request is not yet
+  // raised is dropped with an error when the ring side sees the core domain in reset, since nothing can have
+  // performed it. No answer therefore rests on the ring side's late view of a core reset.
+  assign answered = request_q && ack_sync;
+  assign dropped = !request_q && core_reset_sync;
+  assign finish = held_q && !in_valid && (answered || dropped);
+  assign finish_error = !request_q || error_q;
 
   // An error answer carries the flit's data unchanged
   always_comb begin
@@ -97,9 +104,10 @@ module pf_ring_node (
   end
 
   // SETTLE TIME
-  // A ring reset, or a core reset, can cut a handshake short while the acknowledge of the old request is still
-  // on its way. No request is raised for seven ring cycles after either reset, so that such an acknowledge shows
-  // in ack_sync first and is never taken for the answer to a new request.
+  // A ring reset can cut a handshake short while the acknowledge of the old request is still on its way. No
+  // request is raised for seven ring cycles after it, so that such an acknowledge shows in ack_sync first and
+  // is never taken for the answer to a new request. The same wait follows every core reset that the ring side
+  // sees, as the node's settle time.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       settle_q <= 3'd7;
@@ -167,33 +175,35 @@ module pf_ring_node (
   end
 
   // CORE SIDE
-  // The access happens on a rising edge of the synchronized request only. The seen flag resets to 1, so a
-  // request still high when the core domain leaves reset is acknowledged with an error and not performed again.
-  assign reg_access = core_rst_n && request_sync && !request_seen_q;
+  // The core side answers each rising edge of the synchronized request once, and its answer stays as it is
+  // until the request falls, through a core reset too, so the ring side never samples a changing answer.
+  // Out of reset the access is performed, and the answer carries the register's error and read data. In
+  // reset nothing is performed and the answer is an error. The seen flag marks a request already answered,
+  // so an access is never performed twice and never both refused and performed.
+  assign reg_access = core_rst_n && request_sync && !seen_q;
   assign reg_write = held_write_q;
   assign reg_index = held_index_q;
   assign reg_wdata = held_data_q;
 
+  // The ring side's view of the core reset, for refusing new accesses only.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      resetting_q <= 1'b1;
-      request_seen_q <= 1'b1;
-      ack_q <= 1'b0;
-    end else begin
-      resetting_q <= 1'b0;
-      request_seen_q <= request_sync;
-      ack_q <= request_sync;
-    end
+    resetting_q <= !core_rst_n;
   end
 
-  // Answer data are not reset, so a short core reset cannot change them while the ring side samples them.
-  // A stale request only sets the error bit, and either value of it is a correct answer.
+  // Handshake and answer registers take no core reset: they follow the request, which a ring reset clears.
   always_ff @(posedge core_clk) begin
-    if (reg_access) begin
-      rdata_q <= reg_rdata;
-      error_q <= reg_error;
-    end else if (core_rst_n && request_sync && !ack_q) begin
-      error_q <= 1'b1;
+    if (!request_sync) begin
+      seen_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else if (!seen_q) begin
+      seen_q <= 1'b1;
+      ack_q <= 1'b1;
+      if (core_rst_n) begin
+        rdata_q <= reg_rdata;
+        error_q <= reg_error;
+      end else begin
+        error_q <= 1'b1;
+      end
     end
   end
 

@@ -84,7 +84,7 @@ reason = "ring access handshake and the core reset state, each through a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_head.u_node.held_write_q", "u_ring_head.u_node.held_index_q", "u_ring_head.u_node.held_data_q", "u_ring_head.u_node.rdata_q", "u_ring_head.u_node.error_q"]
-reason = "held stable while the synchronized request or acknowledge is high"
+reason = "access fields held from before the request rises until it falls, the answer from the acknowledge rising until the request falls"
 
 [[inserted]]
 hold = { scan_en = 0 }
