@@ -755,10 +755,10 @@ order is free. "Free" means that the bench must accept every order.
    * - a ring access near a core reset
      - Count the ring edge at which the access's flit reaches its node: one edge after ``ring_in``
        samples it for node 8, and 3i + 3 edges after for slice i. At a settled node, an access that
-       reaches its node before ``core_rst_n`` falls is performed. From the fourth ring edge after
-       ``core_rst_n`` falls through the first ring edge after it rises, the access is answered at
+       reaches its node before ``core_rst_n`` falls is performed. From the fifth ring edge after
+       ``core_rst_n`` falls through the second ring edge after it rises, the access is answered at
        once with ack = 1 and error = 1, data unchanged, and nothing is performed. This window is
-       empty for a reset shorter than about three ring cycles. From the fourth ring edge after
+       empty for a reset shorter than about three ring cycles. From the fifth ring edge after
        ``core_rst_n`` rises, the access is performed, after the node's settle time if the node saw
        the reset. At the edges in between, either answer can come. Every answer is true: error = 1
        means that nothing was performed, and error = 0 that the access was performed once.

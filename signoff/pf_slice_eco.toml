@@ -7,18 +7,18 @@ def = "build/eco/pnr/pf_slice/6_final.def"
 gds = "build/eco/pnr/pf_slice/6_final.gds"
 
 # The ECO changes the frozen slice's routed database in place. Its new cells go into the keep-outs beside
-# the tag SRAMs and are counted, not listed. The five frozen gates that lost every load were removed; their
+# the tag SRAMs and are counted, not listed. The eight frozen gates that lost every load were removed; their
 # names are the remove lines of the ECO's plan.
 [frozen]
 start = "build/pnr/pf_slice/results/asap7/pf_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["u_lookup._06511_", "u_lookup._05976_", "u_lookup._06423_", "u_lookup._06425_", "u_lookup._06427_"]
+except = ["u_lookup._05861_", "u_lookup._05863_", "u_lookup._05865_", "u_lookup._05965_", "u_lookup._06419_", "u_lookup._06421_", "u_lookup._06423_", "u_lookup._06508_"]
 reason = "stale-map refresh ECO: the frozen way-select gates of both banks and the gates that fed only them are replaced by the ECO's logic in the keep-outs"
 
-# The ECO may touch under 2% of the frozen slice's 20,406 netlist instances (logic cells, spare cells and SRAMs).
+# The ECO may touch under 2% of the frozen slice's 20,306 netlist instances (logic cells, spare cells and SRAMs).
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 20406"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 20306"
 max = 2.0
 
 [[mode]]
