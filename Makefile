@@ -43,6 +43,7 @@ mutants:
 
 -include tools/synth.mk
 -include tools/four_state.mk
+-include tools/ring_reset.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 -include tests/verification.mk
