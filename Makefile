@@ -134,7 +134,7 @@ signoff-slice-eco: views-slice-eco
 signoff-top-eco: gds-top-eco | signoff-slice-eco
 	signoff run signoff/oxlip_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/oxlip_pf_eco
 own-checks-eco: views-slice-eco gds-top-eco
-	$(MAKE) -k --no-print-directory eco-four-state scan-sim-slice-eco scan-sim-slice-eco-bad scan-sim-top-eco scan-sim-top-eco-bad eco-plan-bad \
+	$(MAKE) -k --no-print-directory eco-four-state eco-ring-reset scan-sim-slice-eco scan-sim-slice-eco-bad scan-sim-top-eco scan-sim-top-eco-bad eco-plan-bad \
 	  check-slvt-slice-eco check-spares-slice-eco flat-timing-eco check-eco-top-unchanged check-eco-top-unchanged-bad eco-clear-equiv eco-clear-equiv-bad
 # The ECO does not edit the top, so its DEF must equal the frozen top's byte for byte. The sign-off's frozen
 # check refuses a start equal to the final layout (signoff/pending), so this comparison stands in for it.
@@ -157,7 +157,7 @@ flat-timing-eco: views-slice-eco gds-top-eco
 	  FLAT_SLICE_SPEF_fast=$(ECO_SLICE_VIEWS)/pf_slice_fast.spef
 
 own-checks: gds-top
-	$(MAKE) -k --no-print-directory four-state scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
+	$(MAKE) -k --no-print-directory four-state ring-reset ring-reset-bad scan-sim-slice scan-sim-slice-bad scan-sim-top scan-sim-top-bad \
 	  check-floorplan check-floorplan-bad check-floorplan-top-bad check-routed-top check-spares-slice check-slvt check-slvt-bad check-pin-order-bad flat-timing flat-timing-bad \
 	  check-clock-top check-clock-top-bad check-trunk-ndr check-trunk-ndr-bad
 
@@ -170,7 +170,7 @@ check-slvt-placed: $(SLICE_RESULTS)/3_place.def
 # Groups separated by | run side by side; the steps of a group run in order.
 CI_STEPS ?= mutants | coverage | test-top | test-slice | model four-state synth-slice eqcheck-slice place-slice \
   check-floorplan-slice check-floorplan-bad check-slvt-placed early-slice | synth-top early-top | eco-tree-bad \
-  eco-clear-equiv eco-clear-equiv-bad
+  eco-clear-equiv eco-clear-equiv-bad | ring-reset ring-reset-bad eco-ring-reset
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh $(subst |,'|',$(CI_STEPS))

@@ -37,3 +37,8 @@ eco-tree-bad:
 .PHONY: eco-four-state
 eco-four-state: eco-tree
 	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL_DIR=$(ECO_TREE)/rtl FOUR_STATE_DIR=$(ECO_DIR)/four_state
+
+# RING ACCESSES ACROSS CORE RESETS ON THE ECO RTL
+.PHONY: eco-ring-reset
+eco-ring-reset: eco-tree
+	$(MAKE) --no-print-directory ring-reset RING_RESET_RTL_DIR=$(ECO_TREE)/rtl RING_RESET_DIR=$(ECO_DIR)/ring_reset
