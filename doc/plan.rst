@@ -822,8 +822,14 @@ cells in the cell accounts.
      - east of the slices, 74 x 234 um, which holds few cells
 
 Each group starts at the centre of its cell of a lattice over the area and moves three times to the centre
-of the placed cells nearest to it, so that the groups follow the logic. It then takes the nearest place, on
-a 1 um grid at least 8.64 um inside its area, outside these:
+of the placed cells nearest to it, so that the groups follow the logic. At the top a group moves at most a
+quarter of the lattice's pitch from its start along either axis. Without that bound, two groups of the top's
+west column closed on one cluster and left a gap of 69 um, where the repeaters that repair adds later at the
+west pins stood 61.2 um from a group. The slice's moves stay unbounded. Bounded, they reached 37.5 um
+against 43.1, but they moved the slice's spare flops on its clock tree and its own insertion delay fell from
+277.4 to 266.5 ps. That put six slices' registers less than the clock plan's 20 ps after the top's mean,
+and the top's trunk balance can hold the top's registers later but not bring them earlier. The
+group then takes the nearest place, on a 1 um grid at least 8.64 um inside its area, outside these:
 
 - the ECO room, ``eco_keepout_0`` and ``eco_keepout_1``, with 2.16 um around them,
 - the SRAMs and their halos, with 2.16 um around them,

@@ -60,6 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
 export SPARE_GROUP = SDFHx1 2 XOR2x1 1 XNOR2x1 1 AO22x1 2 AO21x1 1 OA21x2 1 NAND2x1 1 NOR2x1 1 AND2x2 2 OR2x2 1 \
   INVx1 2 BUFx2 2
 export SPARE_LATTICE = strip 13 2 west 1 6 east 1 3
+export SPARE_MOVE_LIMIT = 0.25
 export SPARE_REACH = 60
 export SPARE_CHANNEL_REACH = 180
 

@@ -90,7 +90,9 @@ proc allowed { x y } {
 # GROUP CENTRES
 # Each area gets a lattice of groups (SPARE_LATTICE: area, columns, rows). Each point then moves three times
 # to the centre of the placed cells nearest to it, so that the groups follow the logic, and last to the
-# nearest allowed place on a 1 um grid, inside its area.
+# nearest allowed place on a 1 um grid, inside its area. With SPARE_MOVE_LIMIT, a point stays within that
+# share of the lattice's pitch of its lattice place. Unbounded, two points could meet at one dense cluster and
+# leave a gap where repair later adds cells, such as the repeaters at the top's west pins.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -112,6 +114,10 @@ foreach { area columns rows } $::env(SPARE_LATTICE) {
         [expr { $area_south + ($area_north - $area_south) * (2 * $row + 1) / (2 * $rows) }]]
     }
   }
+  set lattice $points
+  set move_limit [expr { [info exists ::env(SPARE_MOVE_LIMIT)] ? $::env(SPARE_MOVE_LIMIT) : 1.0e9 }]
+  set reach_x [expr { round($move_limit * ($area_east - $area_west) / $columns) }]
+  set reach_y [expr { round($move_limit * ($area_north - $area_south) / $rows) }]
   set members [lmap cell $cells { expr { [inside {*}$cell [dict get $areas $area]] ? $cell : [continue] } }]
   for { set round 0 } { $round < 3 } { incr round } {
     set sums [lrepeat [llength $points] {0 0 0}]
@@ -135,7 +141,10 @@ foreach { area columns rows } $::env(SPARE_LATTICE) {
     foreach sum $sums {
       lassign $sum sum_x sum_y count
       if { $count } {
-        lset points $index [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+        lassign [lindex $lattice $index] lattice_x lattice_y
+        set x [expr { min(max($sum_x / $count, $lattice_x - $reach_x), $lattice_x + $reach_x) }]
+        set y [expr { min(max($sum_y / $count, $lattice_y - $reach_y), $lattice_y + $reach_y) }]
+        lset points $index [list $x $y]
       }
       incr index
     }
