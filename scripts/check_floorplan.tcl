@@ -245,8 +245,8 @@ proc chain_loads { net parity } {
     set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* $master] } {
       lappend found [list flop $inst $parity]
-    } elseif { [regexp {^(BUF|INV|HB)} $master] && $parity < 64 } {
-      set step [expr { [string match INV* $master] ? 1 : 0 }]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master] && $parity < 64 } {
+      set step [expr { [regexp {^(CK)?INV} $master] ? 1 : 0 }]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           lappend found {*}[chain_loads [$output getNet] [expr { $parity + $step }]]
@@ -292,7 +292,7 @@ proc chain_start { net depth } {
     if { [$master getName] == "pf_slice" && [string match scan_in* $pin] } {
       return slice
     }
-    if { $depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]] } {
+    if { $depth > 0 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]] } {
       foreach output [[$iterm getInst] getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           set found [chain_start [$output getNet] [expr { $depth - 1 }]]
