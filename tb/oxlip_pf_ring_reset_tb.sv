@@ -101,7 +101,9 @@ module oxlip_pf_ring_reset_tb;
   real  ring_stretch_ns = 0.0;
   int   ring_phase = 0;
 
-  always #0.5 core_clk = ~core_clk;
+  real  core_half_ns = 0.5;
+
+  always #(core_half_ns) core_clk = ~core_clk;
 
   initial begin
     #1.3;
@@ -196,6 +198,7 @@ module oxlip_pf_ring_reset_tb;
   int window_errors = 0;                      // failures: answers against the specification's window
   int bad_data = 0;                           // failures: answer data other than the specification's
   int node_trials [TOP_NODE+1];
+  bit answer_check_optional = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
@@ -467,6 +470,9 @@ module oxlip_pf_ring_reset_tb;
     bit          error;
     logic [31:0] answer_data;
     logic [31:0] readback;
+    logic [31:0] other;
+    logic [31:0] other_value;
+    int          other_index;
     timing_t     timing;
     int          window;
     string       where;
@@ -480,6 +486,22 @@ module oxlip_pf_ring_reset_tb;
       return;
     end
     quiet_access(node, index, 1'b0, 32'h0, readback);
+
+    // A read of another register of the node, whose value is known, shows an answer that repeats an earlier one.
+    if (node == TOP_NODE) begin
+      other_index = REG_CHAN_CFG + (index - REG_CHAN_CFG + 1) % CHANNELS;
+      other_value = CHAN_CFG_RESET;
+    end else begin
+      other_index = REG_ID;
+      other_value = 32'h0000_2000 | 32'(node);
+    end
+    quiet_access(node, other_index, 1'b0, 32'h0, other);
+    if (other !== other_value) begin
+      bad_data++;
+      fail($sformatf("%s: a read of %s then returns %h, not %h", where, reg_name(node, other_index), other,
+                     other_value));
+    end
+
     if (error) begin
       write_errors++;
     end else begin
@@ -509,15 +531,16 @@ module oxlip_pf_ring_reset_tb;
     end
   endtask
 
+  // Each register takes the two values in turn, so that a read that returns an earlier answer shows.
   task automatic write_sweep();
     int step;
     step = 0;
     for (int cycles = RESET_MIN; cycles <= RESET_MAX; cycles++) begin
       for (int offset = -BEFORE_FALL; offset <= cycles + AFTER_RELEASE; offset++) begin
         for (int phase = 0; phase < PHASES; phase++) begin
-          write_trial(TOP_NODE, REG_CHAN_CFG + step % CHANNELS, (step % 2 == 0) ? 32'h0000_531e : 32'h0000_a70f,
+          write_trial(TOP_NODE, REG_CHAN_CFG + step % CHANNELS, (step / CHANNELS % 2 == 0) ? 32'h0000_531e : 32'h0000_a70f,
                       CHAN_CFG_RESET, cycles, offset, phase);
-          write_trial(step % SLICES, REG_CTRL, (step % 2 == 0) ? 32'h0000_0081 : 32'h0000_0080, CTRL_RESET, cycles,
+          write_trial(step % SLICES, REG_CTRL, (step / SLICES % 2 == 0) ? 32'h0000_0081 : 32'h0000_0080, CTRL_RESET, cycles,
                       offset, phase);
           step++;
         end
@@ -526,12 +549,108 @@ module oxlip_pf_ring_reset_tb;
     // A few longer resets, so that the refused window of the specification is not empty.
     foreach (LONG_RESETS[n]) begin
       for (int offset = -BEFORE_FALL; offset <= LONG_RESETS[n] + AFTER_RELEASE; offset++) begin
-        write_trial(TOP_NODE, REG_CHAN_CFG + step % CHANNELS, (step % 2 == 0) ? 32'h0000_531e : 32'h0000_a70f,
+        write_trial(TOP_NODE, REG_CHAN_CFG + step % CHANNELS, (step / CHANNELS % 2 == 0) ? 32'h0000_531e : 32'h0000_a70f,
                     CHAN_CFG_RESET, LONG_RESETS[n], offset, step % PHASES);
-        write_trial(step % SLICES, REG_CTRL, (step % 2 == 0) ? 32'h0000_0081 : 32'h0000_0080, CTRL_RESET,
+        write_trial(step % SLICES, REG_CTRL, (step / SLICES % 2 == 0) ? 32'h0000_0081 : 32'h0000_0080, CTRL_RESET,
                     LONG_RESETS[n], offset, (step + 1) % PHASES);
         step++;
       end
+    end
+  endtask
+
+  // SLOW CORE
+  // The handshake must not rest on the ratio of the clocks: at the specified ratio the core domain answers
+  // within one ring cycle, so a ring side that ends an access without waiting for the synchronized
+  // acknowledge still passes the sweeps. With the core clock at 7 ns, each node takes two writes and reads
+  // away from any reset, and every answer must carry what the core domain read. Then each node takes reads
+  // of a register that a core reset of four cycles leaves alone or resets, with the reset falling 30 to 52 ns
+  // before the read reaches the node, so that the ring side sees the reset while the request is high and
+  // the core domain has not yet answered. The node read a different register just before, so an answer that
+  // the core domain did not give shows.
+  localparam real SLOW_CORE_HALF_NS = 3.5;
+  localparam logic [31:0] SLOW_OTHER = 32'h0000_3c05;
+  int slow_accesses = 0;
+
+  task automatic slow_core_check();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] other_value;
+    int          index;
+    int          other_index;
+
+    quiet_access(TOP_NODE, REG_CHAN_CFG + 1, 1'b1, SLOW_OTHER, value);
+    @(negedge core_clk);
+    core_half_ns = SLOW_CORE_HALF_NS;
+    repeat (4) @(posedge core_clk);
+    for (int round = 0; round < 2; round++) begin
+      for (int node = 0; node <= TOP_NODE; node++) begin
+        if (node == TOP_NODE) begin
+          index = REG_CHAN_CFG;
+          written = (round == 0) ? 32'h0000_531e : 32'h0000_a70f;
+          other_index = REG_CHAN_CFG + 1;
+          other_value = SLOW_OTHER;
+        end else begin
+          index = REG_CTRL;
+          written = (round == 0) ? 32'h0000_0081 : 32'h0000_0080;
+          other_index = REG_ID;
+          other_value = 32'h0000_2000 | 32'(node);
+        end
+        quiet_access(node, index, 1'b1, written, value);
+        quiet_access(node, index, 1'b0, 32'h0, value);
+        if (value !== written) begin
+          bad_data++;
+          fail($sformatf("core clock at 7 ns: %s reads %h after a write of %h", reg_name(node, index), value, written));
+        end
+        quiet_access(node, other_index, 1'b0, 32'h0, value);
+        if (value !== other_value) begin
+          bad_data++;
+          fail($sformatf("core clock at 7 ns: %s reads %h, not %h", reg_name(node, other_index), value, other_value));
+        end
+        slow_accesses += 3;
+      end
+    end
+    for (int offset = 30; offset <= 52; offset += 2) begin
+      for (int node = 0; node <= TOP_NODE; node++) begin
+        slow_reset_read(node, offset);
+      end
+    end
+  endtask
+
+  task automatic slow_reset_read(input int node, input int offset_ns);
+    logic [31:0] value;
+    logic [31:0] answer_data;
+    bit          answered;
+    bit          error;
+    timing_t     timing;
+    int          index;
+    bit          allowed;
+
+    if (node == TOP_NODE) begin
+      quiet_access(node, REG_CHAN_CFG + 1, 1'b1, SLOW_OTHER, value);
+      quiet_access(node, REG_CHAN_CFG, 1'b1, 32'h0000_531e, value);
+      quiet_access(node, REG_CHAN_CFG, 1'b0, 32'h0, value);
+      index = REG_CHAN_CFG + 1;
+    end else begin
+      quiet_access(node, REG_CTRL, 1'b1, 32'h0000_0081, value);
+      quiet_access(node, REG_CTRL, 1'b0, 32'h0, value);
+      index = REG_ID;
+    end
+    trial(node, index, 1'b0, 32'h0000_5a5a, 28, offset_ns, 0.5, 0, answered, error, answer_data, timing);
+    slow_accesses += 4;
+    if (!answered) begin
+      return;
+    end
+    if (error) begin
+      allowed = (answer_data === 32'h0000_5a5a);
+    end else if (node == TOP_NODE) begin
+      allowed = (answer_data === SLOW_OTHER || answer_data === CHAN_CFG_RESET);
+    end else begin
+      allowed = (answer_data === (32'h0000_2000 | 32'(node)));
+    end
+    if (!allowed) begin
+      bad_data++;
+      fail($sformatf("core clock at 7 ns: %s read with a core reset %0d ns before it reached the node answered %s with %h",
+                     reg_name(node, index), offset_ns, error ? "error" : "without error", answer_data));
     end
   endtask
 
@@ -619,7 +738,9 @@ module oxlip_pf_ring_reset_tb;
           found = 1'b1;
         end
       end
-      if (!found) begin
+      if (!found && answer_check_optional) begin
+        $display("answer hold: no check bound at %s (design read flat), not checked there", wanted);
+      end else if (!found) begin
         fail($sformatf("answer hold check not bound at %s", wanted));
       end
     end
@@ -633,6 +754,7 @@ module oxlip_pf_ring_reset_tb;
              write_undone);
     $display("read sweep: %0d reads (reset of %0d core cycles falling %0d to %0d ns after the flit reached its node), %0d error answers, %0d normal answers (%0d with the value before the reset)",
              read_trials, RESET_MIN, READ_FROM, READ_TO, read_errors, read_normals, read_old);
+    $display("slow core: %0d accesses with the core clock at 7 ns", slow_accesses);
     $display("failures: %0d error answers with the write performed, %0d normal answers with the write missing, %0d answers against the specification's window, %0d answers with wrong data, %0d answers changed while the ring side could sample them",
              error_performed, normal_missing, window_errors, bad_data, answer_changes);
     $display("window at the node: %0d before the fall (%0d error), %0d either (%0d error), %0d refused (%0d error), %0d after the settle (%0d error)",
@@ -646,6 +768,7 @@ module oxlip_pf_ring_reset_tb;
     $display("ring reset check: %0d accesses, %0d error answers, %0d normal answers, %0d misses, %0d failures: %s",
              write_trials + read_trials, write_errors + read_errors, write_normals + read_normals, misses, errors,
              verdict);
+    $display("%s", verdict);
     if (errors != 0) begin
       $error("%s", verdict);
     end
@@ -661,7 +784,10 @@ module oxlip_pf_ring_reset_tb;
   // RUN
   logic [31:0] data;
 
+  // The sign-off command reads its verdict from the last line, and its mutant runs read the design under test
+  // flat, so that the answer hold check has no node there to bind to.
   initial begin
+    answer_check_optional = $test$plusargs("answer_check_optional");
     foreach (node_trials[n]) begin
       node_trials[n] = 0;
     end
@@ -684,6 +810,7 @@ module oxlip_pf_ring_reset_tb;
     end
     write_sweep();
     read_sweep();
+    slow_core_check();
     summary();
   end
 
