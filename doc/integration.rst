@@ -2,11 +2,13 @@
 Integration notes
 =================
 
-Oxlip-PF is delivered as one hard block, ``oxlip_pf``, in ASAP7, with a die of 583.63 x 291.60 um
-(170,187 um2, the sign-off's ``die_area_um2``). It contains eight copies of the hardened partition
-``pf_slice``, each 108.38 x 111.24 um (12,056 um2). Both die areas are figures of the whole sign-off runs
-(``runs/signoff.csv``), and the locked outline bounds them at 170,500 and 12,100 um2. The chip sees only
-the top's pins. These notes list what the chip must provide and what it gets.
+Oxlip-PF is delivered as one hard block, ``oxlip_pf``, in ASAP7, with a die of 583.200 x 291.600 um
+(170,061.1 um2 as the sign-off's ``die_area_um2`` reads it). It contains eight copies of the hardened
+partition ``pf_slice``, each 108.486 x 111.240 um (12,068.0 um2). Both die areas are figures of the whole
+sign-off runs of ``make signoff`` of ``1d4cb5d`` (``runs/signoff.csv``), and the locked outline bounds
+them at 170,500 and 12,100 um2. The chip sees only the top's pins. These notes list what the chip must
+provide and what it gets. Figures below name the run that made them; those from before the ring node
+repair are of earlier layouts, and ``runs/ring_node.rst`` gives the current ones.
 
 Views
 =====
@@ -110,7 +112,9 @@ fails when the committed file no longer matches them.
 
 The top's IR check feeds the straps at those points and holds the drop inside the block to 2% of the
 supply, with each slice counted as a load of its own total power. The slices are fed by the top's grid and
-hold their own drop to 1%. Each slice draws 22.9 mW at TT on the workload, an estimate from its sign-off
+hold their own drop to 1%. In ``make signoff`` of ``1d4cb5d`` each slice draws 22.98 mW at TT on the workload
+and the block 198.3 mW, the slice's own drop is 0.31% and the top's 1.56% on ``VDD`` and 1.48% on ``VSS``.
+Earlier runs: each slice drew 22.9 mW at TT on the workload, an estimate from its sign-off
 run that rests on the typical-only SRAM views, so the eight draw 183.6 mW of the block's 198.4 mW. The
 slice's own drop is 0.31% in its run, and the top's 1.56% on ``VDD`` and 1.48% on ``VSS`` in its run, so
 the two levels add up to under 1.9% against the specification's 3% per rail (both runs of ``make
@@ -125,7 +129,9 @@ feed points. Signals use M1 to M7, and M8 and M9 carry only power.
 Clock insertion
 ===============
 
-The chip sees the block's clock pins only. Inside, ``core_clk`` reaches the top's registers after 754 ps
+The chip sees the block's clock pins only. In ``make signoff`` of ``1d4cb5d``, ``core_clk`` reaches the top's
+registers after 464.7 ps at the slow corner on average, and each slice's registers 25.7 to 38.8 ps later
+(the slices' own insertion 277.4 ps). Earlier layouts: ``core_clk`` reached the top's registers after 754 ps
 at the slow corner on average in the 1.0 top (the top's sign-off run), and after 457.5 ps at the slow and
 254.0 ps at the fast corner on the planned trunk of release 1.1 (the flow's final report of attempt 9, run
 record "Top clock trunk: a planned trunk against the stock tree"), where the slices' registers follow that

@@ -174,3 +174,12 @@ The fresh-clone ``make signoff`` of ``cc73b6f`` gave ``SIGNOFF PASS`` at ``pf_sl
 with every frozen own check passing, and failed the ECO slice's frozen check on one ``except`` name that
 the new base changed; that is fixed in ``41d5d87``. Release 1.2 is not signed off until one whole ``make
 signoff`` passes at one commit, followed by the release runs and ``make handoff``.
+
+Release 1.2 also carries the ring node repair, an RTL change in ``pf_ring_node`` at both levels: a write
+that reached its node shortly after a short core reset could be performed and answered with error, and a
+read's error bit could change while the ring side sampled it. The core side now answers every request
+once, in reset too, and keeps its answer until the request falls, and the ring side ends a raised request
+only on that answer. The interface specification gives the window at the pins, the ring reset bench
+(``make ring-reset``) checks it, and both levels and the ECO were laid out again. The top's spare groups
+now move at most a quarter of their lattice's pitch. The fresh-clone ``make signoff`` of ``1d4cb5d``
+gave the verdicts of ``runs/ring_node.rst``. The release runs and ``make handoff`` have not been run.

@@ -48,3 +48,8 @@ release 1.2 fresh-clone run 2 (spares; placed top's reach 60.1 um and channels 1
 release 1.2 fresh-clone run 3 (33 top groups; stopped at the top's clock tree; runs/spares.rst),2026-12-22,oxlip_pf,clock tree,,,,,,,b8aef8e
 release 1.2 fresh-clone run 4 (35 top groups; flat top setup -31.9 ps from a fixed slice insertion; runs/spares.rst),2026-12-22,oxlip_pf,GDS (flat timing failed),,,,,,,60d93ae
 release 1.2 fresh-clone run 5 (slice insertion read from its report; flat top setup -16.7 ps; runs/spares.rst),2026-12-22,oxlip_pf,GDS (flat timing failed),,,,,,,d656623
+ring node repair working build run 1 (top spare reach 61.2 um; ECO frozen except names; runs/ring_node.rst),2026-12-23,oxlip_pf,GDS (floorplan check failed),,,,,,,236a092
+ring node repair working build run 2 (spare moves bounded at both levels; slices 0.1 to 16.6 ps after the top's mean; runs/ring_node.rst),2026-12-23,oxlip_pf,GDS (clock targets and scan chain count failed),,,,,,,working copy of 82aca5c
+ring node repair working build run 3 (spare moves bounded at the top; every frozen own check passed; runs/ring_node.rst),2026-12-23,oxlip_pf,GDS and own checks,,,,,,,f543603
+ring node repair fresh-clone make signoff (stopped after the slice's lock check failed on the test cases' README; runs/ring_node.rst),2026-12-23,pf_slice,SIGNOFF FAIL (lock),0.0920,0,0.0069,,0,3209.7,5deb828
+ring node repair fresh-clone make signoff (frozen levels and ECO in one call; runs/ring_node.rst),2026-12-23,oxlip_pf,SIGNOFF PASS (ECO top SIGNOFF OPEN on frozen),0.0475,0,0.0124,,0,6882.0,1d4cb5d
